@@ -1,0 +1,184 @@
+Lastovo-LDPC interface
+======================
+
+The decoder has two streams and a status bus on its south edge, and a
+register port, clocks, resets and scan on its west edge. The streams and
+status are on ``clk``. The register port is on ``reg_clk``.
+
+Ports
+-----
+
+================== ===== ======= ================================================================
+Port               Width Dir     Function
+================== ===== ======= ================================================================
+``clk``            1     in      core clock, 1.0 GHz
+``rst_n``          1     in      core reset, active low, asynchronous assertion
+``reg_clk``        1     in      register-port clock, 250 MHz, asynchronous to ``clk``
+``reg_rst_n``      1     in      register-port reset, active low, asynchronous assertion
+``in_data``        96    in      32 read-level codes, code ``i`` in bits ``3i+2`` to ``3i``
+``in_last``        1     in      last beat of a codeword
+``in_valid``       1     in      input beat valid
+``in_ready``       1     out     input beat accepted when both are high at a rising ``clk``
+``out_data``       64    out     64 hard decisions, variable ``64k + i`` of beat ``k`` in bit ``i``
+``out_last``       1     out     last beat of a payload (beat 223)
+``out_valid``      1     out     output beat valid
+``out_ready``      1     in      output beat taken when both are high at a rising ``clk``
+``stat_busy``      1     out     a codeword is in the block
+``stat_converged`` 1     out     the last decode converged
+``stat_gave_up``   1     out     the last decode gave up
+``stat_frame_error`` 1   out     the last codeword's ``in_last`` was not on its beat 511
+``stat_iterations`` 8    out     iterations of the last decode
+``stat_unsat``     12    out     unsatisfied checks at the last judgement
+``reg_req``        1     in      register request, four-phase
+``reg_we``         1     in      write when 1, read when 0
+``reg_addr``       8     in      register address
+``reg_wdata``      32    in      write data
+``reg_ack``        1     out     register acknowledge
+``reg_rdata``      32    out     read data, valid while ``reg_ack`` is high
+``scan_en``        1     in      scan enable, 0 in functional mode
+``scan_in``        8     in      scan chain inputs
+``scan_out``       8     out     scan chain outputs, 0 until the chains are stitched
+================== ===== ======= ================================================================
+
+Input stream
+------------
+
+A codeword is 512 beats. Beat ``n`` carries variables ``32n`` to ``32n + 31``,
+and block column ``b`` arrives in beats ``4b`` to ``4b + 3``. ``in_last`` must be
+1 on beat 511 and 0 on every other beat.
+
+* If ``in_last`` is 1 on beat ``n < 511``, that beat ends the codeword. The
+  loader fills the remaining variables with code 0 without taking beats, and
+  the status reports a frame error.
+* If ``in_last`` is 0 on beat 511, beat 511 still ends the codeword, the status
+  reports a frame error, and the next beat is beat 0 of a new codeword.
+
+The block holds one codeword at a time. ``in_ready`` stays low from the last
+beat of a codeword until its payload has left, and during decode. While a
+block column is being loaded, ``in_ready`` is high at most about every other
+cycle. The beat is held by the sender while ``in_valid`` is high and
+``in_ready`` is low.
+
+Output stream and status
+------------------------
+
+The payload is 224 beats of the hard decisions of block columns 0 to 111.
+``out_data`` and ``out_last`` are held while ``out_valid`` is high and
+``out_ready`` is low. ``out_ready`` may be low for any number of cycles.
+
+``stat_busy`` is 1 from the first input beat accepted to the last output beat
+taken. The other ``stat_*`` outputs change once a codeword, when its decode
+stops, and are held until the next decode stops. They are stable during the
+whole payload. After a core reset they are 0.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``:
+
+#. The requester drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They stay stable until ``reg_ack`` rises.
+#. The block performs the access in the ``clk`` domain, loads the read data
+   into a ``reg_clk`` register, and raises ``reg_ack`` one ``reg_clk`` cycle
+   later. ``reg_rdata`` is valid while ``reg_ack`` is high and 0 otherwise.
+#. The requester lowers ``reg_req``.
+#. The block lowers ``reg_ack``. A new request may then be raised.
+
+An access takes about 4 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Writes to read-only registers are ignored, and unused bits read 0.
+
+======= =============== ==== ============== =========================================================
+Address Name            Type Reset          Contents
+======= =============== ==== ============== =========================================================
+0x00    ``ID``          RO   0x4C445043     identification word
+0x01    ``LLR_TABLE``   RW   0x9BDF1357     LLR of code ``i`` in bits ``4i+3`` to ``4i``, two's complement
+0x02    ``OFFSET``      RW   0x1            bits 3:0, offset subtracted from check-message magnitudes
+0x03    ``MAX_ITER``    RW   0x10           bits 7:0, maximum iteration count
+0x04    ``GIVE_UP``     RW   0x4            bits 7:0, give-up window in iterations, 0 disables it
+0x08    ``CODEWORDS``   RO   0              decodes finished
+0x09    ``FAILURES``    RO   0              decodes finished without converging
+0x0A    ``ITERATIONS``  RO   0              iterations run, summed over decodes
+0x0B    ``DEC_CYCLES``  RO   0              decode cycles, summed over decodes
+0x0C    ``LAST_STATUS`` RO   0              last decode: bits 7:0 iterations, 19:8 unsatisfied checks,
+                                            20 converged, 21 gave up, 22 frame error
+======= =============== ==== ============== =========================================================
+
+The counters are 32 bits and wrap. A decode's cycles are counted from the
+judgement after load to the judgement that stops it, so ``DEC_CYCLES`` divided
+by ``ITERATIONS`` is the iteration time. The counters and ``LAST_STATUS`` are
+updated in the cycle that the decode stops.
+
+``LLR_TABLE``, ``OFFSET``, ``MAX_ITER`` and ``GIVE_UP`` are copied into
+per-codeword registers when the first beat of a codeword is accepted. A write
+that completes before that cycle applies to that codeword. A later write
+applies from the next codeword on, and never to a codeword in progress. A
+read returns the register, not the copy.
+
+Resets
+------
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are 0, forced directly
+by the asynchronously asserted reset, so no beat is taken or offered on the
+edge at which the logic resets. A codeword in the block is abandoned, partly
+loaded, decoding or partly unloaded. The registers, counters and status
+return to their reset values.
+
+``in_ready`` rises no earlier than the third rising ``clk`` edge after
+``rst_n`` rises. The next beat accepted is beat 0 of a new codeword, and a
+payload that was partly sent is never resumed.
+
+A register access that meets a core reset is completed after the reset and
+acknowledged exactly once:
+
+* A request raised while the core is in reset waits, and is performed once the
+  core is out of reset.
+* If the core reset arrives while the access is in flight, the access is
+  still acknowledged exactly once. The core side performs it again when it
+  sees the request after the reset ends. A read then returns either the value
+  before the reset or the value after it, and a write takes effect after the
+  reset or is lost, depending on whether the request is still seen after the
+  reset. The testbench must accept both outcomes.
+* If the core reset arrives after ``reg_ack`` rose, the handshake completes
+  normally. An acknowledged write is undone by the reset.
+
+Register-port reset (``reg_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-port reset resets only the front end. While it is low,
+``reg_ack`` and ``reg_rdata`` are 0, forced directly by the asynchronously
+asserted reset. An access in progress is abandoned without an acknowledge.
+Whether it was performed depends on its phase:
+
+========================================= =========================================
+Phase at the reset                        Outcome
+========================================= =========================================
+``reg_req`` not yet seen by the core      not performed
+performed, ``reg_ack`` not yet raised     performed once, a write takes effect
+``reg_ack`` high or falling               performed once, handshake abandoned
+========================================= =========================================
+
+After the reset the front end waits until the core side has finished the
+abandoned access, and then takes ``reg_req`` as a new request. A requester
+that keeps ``reg_req`` high through the reset therefore has its access
+performed again.
+
+Order of requests on one resource
+---------------------------------
+
+* Only one register access is in flight at a time, so accesses are performed
+  in the order of their handshakes.
+* A register write and a codeword's first beat in the same cycle: the copy
+  takes the value before the write.
+* The core reset and a stream beat on the same edge: the beat is not taken,
+  because ``in_ready`` is already 0.
+* A core reset and a register-port reset together: each side resets, and the
+  access in progress is abandoned and not performed again unless ``reg_req``
+  is still high after both resets end.

@@ -1,0 +1,357 @@
+Lastovo-LDPC decoder specification
+==================================
+
+Lastovo-LDPC is a column-layered offset min-sum decoder for one fixed
+quasi-cyclic LDPC code of 16,384 bits at rate 7/8. It takes soft reads of
+codewords that failed hard decoding, decodes them one at a time, and returns
+the 1,792-byte payload with a status. The block is hardened flat as
+``lastovo`` on ASAP7 at 1.0 GHz. This document is the specification that the
+RTL, the reference model and the testbench are written from. The ports and
+registers are specified in the interface description (doc/interface.rst).
+
+Code
+----
+
+The code has 128 block columns of 128 bits (16,384 variables) and 16 block
+rows of 128 checks (2,048 checks). Block rows form four row groups: group
+``g`` holds block rows ``4g`` to ``4g+3``. Every block column has exactly one
+circulant in each group, so the column weight is 4 and the row weight is 32.
+
+For block column ``b`` and group ``g`` the base matrix gives:
+
+* ``row[b][g]``, the block row inside the group (0 to 3, block row ``4g + row``),
+* ``shift[b][g]``, the circulant shift (0 to 127),
+* ``ordinal[b][g]``, the rank of ``b`` among the 32 block columns of that block
+  row, counted in increasing ``b`` (0 to 31).
+
+Variable ``j`` (0 to 127) of block column ``b`` meets, in group ``g``, check
+``c = (j + shift[b][g]) mod 128`` of block row ``4g + row[b][g]``.
+
+The base matrix is generated with a fixed seed by ``scripts/gen_code.py``. The
+construction keeps exactly 32 circulants in each block row, leaves no 4-cycle
+(for two block columns that share block rows in groups ``g`` and ``h``, the
+shift differences differ), and requires that the parity block columns 112 to
+127 have the rank of H. Because the rows of each group add up to the all-ones
+vector, H has rank 2,045 at most. Block columns 0 to 111 carry the payload
+(14,336 bits). The encoder solves for the parity bits, and parity bits that
+the rank leaves free are set to 0. The script writes ``rtl/lastovo_code_pkg.sv``
+and ``model/lastovo_code.py``.
+
+Numbers and messages
+--------------------
+
+===================== ======================= ===============================
+Quantity              Format                  Range
+===================== ======================= ===============================
+read-level code       3 bits, unsigned        0 to 7
+channel LLR           4 bits, two's complement -8 to 7, from the LLR table
+check message ``R``   sign and 4-bit magnitude -15 to 15
+total ``T``           8 bits before, 7 after  -64 to 63 after saturation
+                      saturation
+variable message      sign and 4-bit magnitude magnitude saturated at 15
+hard decision         1 bit                   1 when ``T`` is negative
+===================== ======================= ===============================
+
+A positive LLR favours bit value 0. The hard decision is the bit value.
+
+Row summary
+~~~~~~~~~~~
+
+Each check keeps a 16-bit summary:
+
+===== ======== =====================================================
+Bits  Field    Meaning
+===== ======== =====================================================
+3:0   ``min``  smallest variable-message magnitude of the row
+7:4   ``min2`` second smallest
+12:8  ``idx``  ordinal of the block column that holds ``min``
+13    ``sgn``  XOR of the signs of the row's 32 variable messages
+14    ``par``  XOR of the hard decisions of the row's 32 variables
+15    spare    written 0, never read
+===== ======== =====================================================
+
+Each variable also keeps four edge signs (the sign of its last message to
+each group) and its hard decision.
+
+Column update
+~~~~~~~~~~~~~
+
+A block column is processed variable by variable. For variable ``j`` with LLR
+``λ`` and each group ``g`` with summary ``E`` of its check and own ordinal
+``o``:
+
+#. Check message: ``m = (E.idx == o) ? E.min2 : E.min``, magnitude
+   ``max(0, m - offset)``, negative when ``E.sgn XOR edge_sign[g]`` is 1.
+#. Total: ``T = λ + R0 + R1 + R2 + R3`` in 8 bits, then saturated to
+   -64 to 63. The new hard decision is ``T < 0``.
+#. Variable message to group ``g``: ``Q = T - R_g``, sign ``Q < 0``,
+   magnitude ``min(|Q|, 15)``.
+#. Merge, with ``x`` the new magnitude:
+
+   * if ``E.idx == o``: ``min' = min(x, E.min2)``, ``min2' = E.min2``, ``idx' = o``;
+   * else if ``x < E.min``: ``min' = x``, ``min2' = E.min``, ``idx' = o``;
+   * else if ``x < E.min2``: ``min2' = x``;
+   * else the pair is unchanged.
+
+   ``sgn' = E.sgn XOR old_edge_sign XOR new_sign`` and
+   ``par' = E.par XOR old_hd XOR new_hd``.
+
+#. The new edge signs and hard decision replace the old ones.
+
+The first rule replaces the edge's own entry when it holds the minimum. The
+row's true second minimum is not known then, so ``min2`` stays, which can only
+understate the magnitudes that other edges receive.
+
+Within a block column each check of a group is met exactly once, so the order
+of variables inside a column does not change the result. Across columns the
+decoder behaves exactly as if the columns were processed one after the other
+in schedule order.
+
+Initialization
+~~~~~~~~~~~~~~
+
+During load, every block column is processed once in order 0 to 127 in
+initialization mode: the check messages are forced to 0 (so ``T = λ``), the old
+edge signs and old hard decision count as 0, and a summary whose block column
+has ordinal 0 in that row starts empty (``min = min2 = 15``, ``idx = 0``,
+``sgn = par = 0``) instead of being read. After load every summary, edge sign
+and hard decision is complete.
+
+Decoding phases
+---------------
+
+One codeword is in the block at a time. It goes through load, decode and
+unload.
+
+Load
+  The input stream carries 32 read-level codes a beat in variable order,
+  512 beats a codeword. Beat ``4b + t`` carries variables ``32t`` to
+  ``32t + 31`` of block column ``b``. Each block column is processed in
+  initialization mode as soon as its four beats are in. The stream is ready
+  at most every other cycle on average.
+
+Decode
+  Iterations run over the 128 block columns in the order of the schedule
+  table, each column from its own first residue. Each iteration ends with a
+  drain: after the last residue is issued, the scheduler waits ``D = 12``
+  cycles, so that the last summaries are written and the monitor has counted
+  their toggles, and judges the unsatisfied-check count in the last of them.
+  The next iteration's first residue is issued in the cycle after the
+  judgement. An iteration therefore takes ``128 * RES`` issue cycles, the gaps
+  between its columns and ``D``. Load ends with the same drain, and the
+  judgement after load counts as iteration 0.
+
+Unload
+  The hard decisions of block columns 0 to 111 leave as 224 beats of 64 bits
+  in variable order, with the status held on the ``stat_*`` ports.
+
+Stop rules
+~~~~~~~~~~
+
+The monitor keeps the number of unsatisfied checks (summaries with
+``par = 1``). The per-codeword copies of the maximum iteration count ``M`` and
+the give-up window ``G`` apply. At each judgement, with ``i`` the number of
+iterations completed:
+
+#. A count of 0 stops the decode as converged.
+#. At ``i = 0`` the count becomes the best count. At ``i > 0`` a count below
+   the best one becomes the best and clears the stale counter, and any other
+   count adds one to it. When ``G`` is not 0 and the stale counter reaches
+   ``G``, the decoder gives up.
+#. When ``i`` reaches or passes ``M``, the decode stops.
+#. Otherwise iteration ``i + 1`` starts.
+
+The reported iteration count is ``i`` at the stop. With ``M = 0`` no iteration
+runs and the payload is the initial hard decisions.
+
+Architecture
+------------
+
+.. table:: Units
+
+   ============================ ===== =====================================================
+   Unit                         Count Contents
+   ============================ ===== =====================================================
+   Lane (``lane``)              16    LLR lookup, check-message signs, five-operand sum,
+                                      saturation, variable messages, hard decision, column
+                                      buffers
+   Read rotator (``rotator``)   4     row order to lane order, 5 bits a slot
+   Write rotator (``rotator``)  4     lane order to row order, 6 bits a slot
+   Merge (``merge``)            64    row-level check-message part, old-word delay line,
+                                      fold into the summary, toggles for the monitor
+   Scheduler (``scheduler``)    1     schedule and code tables, issue, gap logic, memory
+                                      port control, stop decision
+   Monitor (``monitor``)        1     unsatisfied-check count
+   Loader, unloader             1     input stream, output stream and status
+   Register file and port       1     registers, per-codeword copies, port crossing
+   ============================ ===== =====================================================
+
+The parameter ``LANES`` is 16 or 8. A block column takes ``RES = 128 / LANES``
+cycles, one residue class a cycle: at residue ``r`` lane ``l`` takes variable
+``j = r + RES * l``.
+
+Summary words and rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A summary word holds the ``LANES`` checks of one block row whose index has the
+same residue ``q`` modulo ``RES``: slot ``k`` holds check ``q + RES * k``. For a
+circulant of shift ``s = RES * a + c`` (``c < RES``), variable ``j = r + RES * l``
+meets check ``(r + c) mod RES + RES * ((l + a + e) mod LANES)`` with ``e = 1``
+when ``r + c >= RES``. In the cycle of residue ``r`` the group therefore reads
+word ``q = (r + c) mod RES`` and rotates it by ``t = (a + e) mod LANES``: lane
+``l`` takes slot ``(l + t) mod LANES``. The write rotator turns the result
+back, so slot ``k`` takes lane ``(k - t) mod LANES``.
+
+Memories
+~~~~~~~~
+
+Every macro is single-port, reads or writes once a cycle, has no write mask,
+and sits behind a wrapper.
+
+.. table:: Memories
+
+   ========== ================ ===== ============================================ ======================================
+   Memory     Macro            Count Word                                         Address
+   ========== ================ ===== ============================================ ======================================
+   Channel    fakeram7_256x256 1     64 variables x {hd, code[2:0]}               ``2 * b + h``
+   Edge sign  fakeram7_256x256 1     64 variables x edge signs of groups 3 to 0   ``2 * b + h``
+   Summary    fakeram7_64x256  8     ``LANES`` slots x 16 bits, slot ``k`` in     ``row * (64 / LANES) + q / 2``
+                                     bits ``16k + 15`` to ``16k``
+   ========== ================ ===== ============================================ ======================================
+
+Half ``h`` of a block column holds residues ``RES/2 * h`` to
+``RES/2 * h + RES/2 - 1``. Inside the channel and edge-sign words, the variable
+of residue ``r = RES/2 * h + u`` and lane ``l`` lies in bits
+``4 * (u * LANES + l) + 3`` to ``4 * (u * LANES + l)``. Group ``g`` has one summary
+macro for even ``q`` and one for odd ``q``. At 16 lanes a summary macro uses
+16 of its 64 words and all 256 bits. At 8 lanes it uses 32 words and the low
+128 bits.
+
+Pipeline
+~~~~~~~~
+
+A residue is issued in cycle ``c0``. The stages are:
+
+===== ================================================================== ==========================
+Cycle Work                                                               Register at the end
+===== ================================================================== ==========================
+c0    summary read issued (address, chip enable)                         macro output register
+c1    read word selected from the even or odd macro                      slot word in row order
+c2    index match, ``min - offset`` and ``min2 - offset`` floored at 0,  check-message part in lane
+      selection, read rotator                                            order (5 bits a lane)
+c3    check-message signs, five-operand sum                              unsaturated 8-bit sum and
+                                                                         the four messages
+c4    saturation, ``T - R_g``, magnitudes to 15, hard decision           variable messages, hard
+                                                                         decision, toggles
+c5    write rotator                                                      row-order message, 6 bits
+                                                                         a slot
+c6    merge with the old word from the delay line                        merged word and toggles
+c7    merged word drives the summary write                               memory
+===== ================================================================== ==========================
+
+The write is issued ``W = 7`` cycles after the read, and a word can be read
+again ``L = 8`` cycles after its read. The write reaches the macro in ``c7`` and
+the next read of the word in ``c8`` or later sees it, so no forwarding path is
+needed.
+
+Gap rule
+~~~~~~~~
+
+Within a column the residue parity alternates every cycle, and the write of
+``c7`` goes to the macro that is not being read. Between column ``A`` and the
+next column ``B``, with first residues ``fA`` and ``fB`` and circulant offsets
+``cA = shift[A][g] mod RES`` and ``cB``, define for each group
+
+* ``d = (fB + cB - fA - cA) mod 2`` and
+* ``δ = (fB + cB - fA - cA) mod RES``.
+
+``B``'s first residue is issued ``G`` idle cycles after ``A``'s last one. ``G``
+is the smallest value that meets, for every group:
+
+* the macro rule: ``G >= 7`` or ``G mod 2 = d``, because otherwise some cycle
+  holds a read and a write of one macro;
+* the row rule, for groups where ``A`` and ``B`` share the block row:
+  ``G >= δ + L - RES``, because otherwise a word is read before its update is
+  written.
+
+Columns further apart never collide. The scheduler computes ``G`` with this
+rule for every pair, during load too (where ``f = 0`` and the order is 0 to
+127). ``scripts/gen_schedule.py`` searches the column order and first residues
+with the same rule and reports the expected gap cycles an iteration. A
+testbench assertion checks that no summary macro is read and written in one
+cycle.
+
+Column buffers and memory ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds four buffers of ``RES`` entries of 8 bits (code, hard decision,
+four edge signs):
+
+* ``next``, the column to come: filled by two prefetch reads of the channel and
+  edge-sign memories during decode, or by the loader's beats during load;
+* ``cur``, the running column: taken from ``next`` when its first residue is
+  issued;
+* two write-back buffers, used by alternate columns, which collect the results
+  of stage ``c4``. Once a column's last residue has left ``c4``, its buffer is
+  written to the channel and edge-sign memories in two writes, during the next
+  column.
+
+The channel and edge-sign macros are always accessed together at one address.
+Write-backs come first, then prefetch reads, then unload reads. A column is
+issued only when its ``next`` buffer is full.
+
+Monitor
+~~~~~~~
+
+The merge stage reports for each slot whether ``par`` rose or fell. The
+scheduler keeps a valid pipeline on the free-running clock, and the monitor
+counts only toggles that this valid bit qualifies. The count is 12 bits and
+starts at 0 when a codeword's load begins.
+
+Clocks and resets
+-----------------
+
+========== ========== ================================ =============================
+Clock      Period     Uncertainty (setup, hold)        Domain
+========== ========== ================================ =============================
+``clk``    1.0 ns     30 ps, 8 ps                      the decoder and register file
+``reg_clk`` 4.0 ns    120 ps, 8 ps                     register-port front end
+========== ========== ================================ =============================
+
+The clocks are asynchronous. Each has its own reset (``rst_n``, ``reg_rst_n``),
+asserted asynchronously and released by a two-stage synchronizer in its own
+domain. Every other flip-flop has a synchronous reset or none, because ASAP7
+has no scan flip-flop with an asynchronous reset.
+
+Clock gates (a wrapper around the ICG cell, test enable on ``scan_en``) stop
+each lane and each group's rotators and merges while no codeword is loaded or
+decoded. The enable is forced on while the core reset is asserted and for 16
+cycles after a stop, so that gated registers reset and their valid bits clear.
+
+Scan mode ``shift`` runs both clocks at 5.0 ns with ``scan_en`` at 1 and shifts
+eight chains.
+
+Names
+-----
+
+The floorplan and slice scripts find objects by these instance names.
+
+================================================ ===============================================
+Instance                                         Contents
+================================================ ===============================================
+``u_dp``                                         datapath
+``u_dp.g_lane[l].u_lane``                        lane ``l``
+``u_dp.g_group[g].u_rot_rd.g_slot[l]``           read-rotator output for lane ``l``
+``u_dp.g_group[g].u_rot_wr.g_slot[k]``           write-rotator output for slot ``k``
+``u_dp.g_group[g].g_slot[k].u_merge``            merge of group ``g``, slot ``k``
+``u_dp.g_group[g].u_sum_even.u_macro``           summary macro, even residues
+``u_dp.g_group[g].u_sum_odd.u_macro``            summary macro, odd residues
+``u_chan_ram.u_macro``, ``u_sign_ram.u_macro``   channel and edge-sign macros
+``u_sched``, ``u_mon``                           scheduler, monitor
+``u_load``, ``u_unload``                         loader, unloader and status
+``u_regs``, ``u_regport``                        register file, register-port front end
+``u_rst_sync``, ``u_reg_rst_sync``               reset synchronizers
+================================================ ===============================================
+
+A register belongs to slice ``l`` exactly when its name contains
+``g_lane[l]`` or ``g_slot[l]``.
