@@ -1,0 +1,125 @@
+Design review
+=============
+
+The architecture was reviewed before design work by engineers who had no part
+in it and worked from the requirements and the plan alone. Each row gives the
+failing case that was shown, its severity, the fix that the specification
+carries, and the test or run that covers it. The last column states the
+result where a run has been made, and says "not yet run" otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - R1
+     - Column A with shift parities (0,0,0,1) followed by column B with
+       (0,0,0,0). For every first residue of B and every gap of 0 to 6 cycles,
+       some group reads and writes one single-port summary macro in the same
+       cycle. A single bubble only moves the collision to another group.
+     - high
+     - A mixed boundary costs a gap of ``W = 7`` cycles. The gap rule is given
+       per group in the specification (Architecture, Gap rule) and used alike by
+       the schedule search, the scheduler's stall logic and the design's
+       assertions. Shift parities stay generic, because equal parities in every
+       column would split the graph into two codes of 8,192 bits.
+     - ``summary_ram`` assertion (no read and write in one cycle) and the
+       datapath assertion (no word read again within 7 cycles) in every
+       testbench run; the run ``test=mixed_pair`` checks that one iteration
+       takes exactly the cycles that the rule predicts; the model's test of the
+       rule on this pair. Not yet run.
+   * - R2
+     - The lane stage as first planned (index compare, min and min2 selection,
+       offset and floor, sign, five-operand sum, carry-propagate add,
+       saturation) is about 1,370 ps at SS with LVT cells, and 1,160 ps with
+       SLVT lanes, which would break the 32% SLVT limit.
+     - high
+     - Index match, offset and floor are done once per row in the merge unit
+       before the read rotator, which carries the selected magnitude and the
+       sign product. Saturation moves to the next stage.
+     - placed timing at SS, with the lane stage's worst path in the run
+       record. Not yet run.
+   * - R3
+     - A register write to the LLR table or the offset during iteration 3
+       changes only later columns, at a point that moves with the synchronizer,
+       so payload and iteration count vary from run to run. Lowering the
+       maximum iteration count below the current count disabled an equality
+       stop.
+     - medium
+     - The LLR table, offset, maximum iteration count and give-up window are
+       copied when a codeword's first beat is accepted. The stop rule compares
+       with "reaches or passes".
+     - run ``test=midwrite`` (writes mid-load and mid-decode) and
+       ``test=limits``. Not yet run.
+   * - R4
+     - ``rst_n`` falls 0.3 ns after an edge while ``in_valid`` and ``in_ready``
+       are high. With ``in_ready`` from a flip-flop with a synchronous reset, the
+       sender counts a beat that the loader drops. The same holds for
+       ``out_valid``. After a core reset mid-load, the rest of the codeword was
+       framed as a new one.
+     - medium
+     - ``in_ready`` and ``out_valid`` are forced low by the asynchronously
+       asserted output of the core reset synchronizer. After a core reset the
+       next beat accepted is beat 0. ``in_last`` lets the loader detect a
+       codeword that was cut short, and the status reports it.
+     - runs ``test=core_reset`` (mid-load, mid-decode, mid-unload),
+       ``test=first_cycle`` and ``test=frame``. Not yet run.
+   * - R5
+     - The core side raises the register acknowledge and ``rst_n`` clears it one
+       edge later, so a 1 ns pulse reaches a synchronizer that samples every
+       4 ns. The read either returns a cleared word or is performed twice.
+     - medium
+     - The interface description gives the outcome of an access that meets a
+       reset of either domain in each handshake phase. The front end starts no
+       access while the core is in reset, and every access is acknowledged
+       exactly once.
+     - runs ``test=port_reset`` (each reset in each phase) and
+       ``test=first_cycle``. Not yet run.
+   * - R6
+     - The clock gate is closed while reset is asserted, so lanes, rotators and
+       merges keep their power-up state. Up to 7 cycles of merges that do not
+       exist then write summaries and toggle the unsatisfied count when the
+       first load opens the gate.
+     - medium
+     - The gate enable is forced on during reset and for 16 cycles after a
+       stop. The monitor counts only toggles that the scheduler's ungated
+       valid bit qualifies.
+     - gate-level simulation from random and all-ones starts (sign-off
+       gatesim) and the four-state simulation showing no control output
+       unknown after reset. Not yet run.
+   * - R7
+     - ``reg_rdata`` launched by ``clk`` and budgeted on ``reg_clk``: a launch at
+       3.0 ns against a capture at 4.0 ns leaves 1.0 - 1.8 - 0.12 = -0.92 ns.
+     - medium
+     - Read data is loaded into a ``reg_clk`` register on the synchronized
+       completion, and ``reg_ack`` rises one cycle later.
+     - sign-off timing of the ``reg_rdata`` outputs in mode ``func``. Not yet
+       run.
+   * - R8
+     - Hold at the macro inputs at FF: 2,644 input pins each need 55 ps
+       (derated) plus 8 ps of uncertainty against a 33 ps launch, so each is 25
+       to 30 ps short. One or two hold buffers a pin would add 2,600 to 5,300
+       cells in the pin fields.
+     - medium
+     - The macros' clock pins are tapped one buffer level above the register
+       leaves, and the read and write stages give up some setup slack for it.
+     - hold at FF after the clock tree, with the count of hold buffers at macro
+       pins in the run record. Not yet run.
+   * - R9
+     - The outline was sized from cells before scan. About 13,000 registers
+       become scan flip-flops, and tree, hold and repair buffers follow, so a
+       313 x 157 um core would sit at 55 to 56% utilization.
+     - medium
+     - The core is estimated at about 325 x 163 um, and the outline is fixed at
+       RTL freeze from the scan-swapped netlist.
+     - the floorplan check script on the final placement. Not yet run.
+   * - R10
+     - At 8 lanes the summary address "block row * 4 + residue / 2" maps block
+       row 0, residue 8 and block row 1, residue 0 to the same word.
+     - medium
+     - The address is ``row * (64 / LANES) + q / 2``.
+     - a testbench build and run at ``LANES = 8``. Not yet run.
