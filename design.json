@@ -27,7 +27,27 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "lastovo_tb",
+    "files": ["tb/lastovo_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=smoke",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=registers",
+      "+test=midwrite",
+      "+test=limits",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=first_cycle",
+      "+test=mixed_pair",
+      "+test=frame"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/lastovo_model.py",
   "macros": ["fakeram7_64x256", "fakeram7_256x256"],
