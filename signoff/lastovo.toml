@@ -21,3 +21,58 @@ sdc = ["constraints/lastovo_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lastovo_shift.sdc"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously and released by the two-stage u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "register-port reset, asserted asynchronously and released by the two-stage u_reg_rst_sync"
+
+# Register port into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request*"]
+reason = "request level of the four-phase handshake, sampled by u_regport.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_we*", "u_regport.held_addr*", "u_regport.held_wdata*"]
+reason = "held from the request until the acknowledge, and read by the core only while the synchronized request is high"
+
+# Register port back into reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.done*"]
+reason = "completion level of the access, sampled by u_regport.u_done_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.core_ready*"]
+reason = "core readiness after a core reset, a slow level sampled by u_regport.u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_read_data*"]
+reason = "held from the completion until the next access, and loaded into reg_clk only on the synchronized completion"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched during layout, and functional mode holds scan_en at 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from reg_clk to clk flip-flops"
+
+# Registers that the RTL check can't pair by name
+[[retimed]]
+registers = ["u_regport.core_settle"]
+reason = "the RTL as read for this check has no register of that name, so core_ready rests on random cycles, and the equivalence check proves the netlist equal to the RTL"
