@@ -61,7 +61,8 @@ set_input_delay {*}$register_port -min 0 [get_ports {reg_req reg_we reg_addr[*] 
 set_output_delay {*}$register_port -max 2000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Core reset: asserted asynchronously into u_rst_sync and straight onto in_ready and out_valid.
+# Core reset: asserted asynchronously into u_rst_sync, and into u_stream_rst_sync, which forces
+# in_ready and out_valid low.
 # The input delay only marks the pin as constrained. The functional bound of 1000 ps from the
 # pin holds here too, and there is no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]

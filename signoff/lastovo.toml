@@ -26,7 +26,7 @@ sdc = ["constraints/lastovo_shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "core reset, asserted asynchronously and released by the two-stage u_rst_sync"
+reason = "core reset, asserted asynchronously and released by the two-stage u_rst_sync, and by u_stream_rst_sync for the stream handshakes"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,17 @@
+// Two-stage synchronizer
+
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  // Sample the foreign level twice
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule
