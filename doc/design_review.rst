@@ -123,3 +123,21 @@ result where a run has been made, and says "not yet run" otherwise.
      - medium
      - The address is ``row * (64 / LANES) + q / 2``.
      - a testbench build and run at ``LANES = 8``. Not yet run.
+   * - R11
+     - Found with the reference model after the review. The merge keeps
+       ``min2`` when it replaces the edge's own entry, and no other case can
+       raise it, so a row's ``min2`` never rises during a decode. Once two weak
+       messages have met in a row, that row sends weak messages until the end.
+       On 16 codewords with the reset registers, every codeword converges at a
+       noise standard deviation of 0.36 (in 1 or 2 iterations), while at 0.375
+       three of them give up with 4 unsatisfied checks, and above 0.40 nearly
+       all fail.
+     - high
+     - None in this revision, because the customer's requirements fix the
+       merge as a fold into the row's sorted pair that replaces the own entry
+       when it holds the minimum. Keeping the previous iteration's complete
+       summary for the messages beside the summary being built would remove
+       the decay. At 8 lanes both fit one 256-bit macro word. That change
+       alters the architecture and needs its own review.
+     - the workload case (noise 0.36, all converge) and the limits case (a
+       codeword that never converges). Open.

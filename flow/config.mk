@@ -10,6 +10,7 @@ export PLATFORM = asap7
 export WORK_HOME ?= $(FLOW_BUILD)
 export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/synth/lastovo.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/lastovo_func.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/lastovo_func.sdc
 
 # Libraries
 export CORNER = WC

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set plain [string map {\\ ""} $name]
-  if { [string match "*u_rst_sync.*" $plain] || [string match "*u_reg_rst_sync.*" $plain] } {
+  if { [string match "*_rst_sync.*" $plain] } {
     incr kept
     continue
   }
@@ -64,4 +64,4 @@ utl::info FLW 903 "scan_swap: $swapped flops swapped to SDFH, $kept synchronizer
 # Read the constraints again
 # Timing exceptions that name a register are dropped when the register is recreated, so the
 # crossings would otherwise be timed and hold-repaired as ordinary paths from here on.
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FUNC_SDC)

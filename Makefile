@@ -1,0 +1,50 @@
+# Lastovo-LDPC build
+
+.DEFAULT_GOAL := all
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CI_OUT ?= build/ci
+
+include tools/tools.mk
+include tools/synth.mk
+include flow/flow.mk
+
+.PHONY: all gen test-model bench bench-lanes8 bench-four-state function-signoff early ci ci-flow signoff
+
+all: synth place report picture check
+
+# Regenerate the code, schedule and case files
+gen:
+	$(PYTHON) scripts/gen_code.py
+	$(PYTHON) scripts/gen_schedule.py
+	$(PYTHON) scripts/gen_cases.py
+
+# Model, generators and gap rule
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Testbench in both simulators and at both lane counts
+bench:
+	$(PYTHON) scripts/run_bench.py --jobs 4
+
+bench-lanes8:
+	$(PYTHON) scripts/run_bench.py --jobs 4 --lanes 8
+
+bench-four-state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" $(PYTHON) scripts/run_bench.py --jobs 4 --four-state
+
+# Sign-off of the sources: lock, design, bench and mutants
+function-signoff:
+	$(SIGNOFF) run signoff/lastovo.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+
+# Constraints and taps on the placed design
+early: place
+	$(SIGNOFF) run signoff/lastovo.toml --early $(FLOW_BUILD)/place/lastovo.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
+
+# Continuous integration
+ci: test-model function-signoff bench-lanes8 synth equiv place check early
+
+# Whole sign-off run
+signoff: all
+	$(SIGNOFF) run signoff/lastovo.toml -j $(SIGNOFF_CORES)

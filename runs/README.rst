@@ -1,0 +1,43 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives
+the stage that the run reached and its main figures. Setup figures are at the
+slow corner (SS, 5% derates, 30 ps uncertainty) and hold at the fast corner.
+Before the clock tree, clocks are ideal, so hold is not yet meaningful.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - synthesis, 16 lanes
+     - +5 (synthesis estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 7,164 (46,016 cells)
+   * - `r02 <r02_first_placement.rst>`_
+     - detailed placement
+     - +29.9
+     - 0
+     - -7.4 (ideal clocks)
+     - 2,524 at placement
+     - not routed
+     - 8,650 (52.58% of the core)
+   * - `r03 <r03_stream_reset.rst>`_
+     - detailed placement
+     - +0.2
+     - 0
+     - -9.7 (ideal clocks)
+     - 2,764 at placement
+     - not routed
+     - 8,304
