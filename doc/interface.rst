@@ -8,37 +8,37 @@ status are on ``clk``. The register port is on ``reg_clk``.
 Ports
 -----
 
-================== ===== ======= ================================================================
-Port               Width Dir     Function
-================== ===== ======= ================================================================
-``clk``            1     in      core clock, 1.0 GHz
-``rst_n``          1     in      core reset, active low, asynchronous assertion
-``reg_clk``        1     in      register-port clock, 250 MHz, asynchronous to ``clk``
-``reg_rst_n``      1     in      register-port reset, active low, asynchronous assertion
-``in_data``        96    in      32 read-level codes, code ``i`` in bits ``3i+2`` to ``3i``
-``in_last``        1     in      last beat of a codeword
-``in_valid``       1     in      input beat valid
-``in_ready``       1     out     input beat accepted when both are high at a rising ``clk``
-``out_data``       64    out     64 hard decisions, variable ``64k + i`` of beat ``k`` in bit ``i``
-``out_last``       1     out     last beat of a payload (beat 223)
-``out_valid``      1     out     output beat valid
-``out_ready``      1     in      output beat taken when both are high at a rising ``clk``
-``stat_busy``      1     out     a codeword is in the block
-``stat_converged`` 1     out     the last decode converged
-``stat_gave_up``   1     out     the last decode gave up
-``stat_frame_error`` 1   out     the last codeword's ``in_last`` was not on its beat 511
-``stat_iterations`` 8    out     iterations of the last decode
-``stat_unsat``     12    out     unsatisfied checks at the last judgement
-``reg_req``        1     in      register request, four-phase
-``reg_we``         1     in      write when 1, read when 0
-``reg_addr``       8     in      register address
-``reg_wdata``      32    in      write data
-``reg_ack``        1     out     register acknowledge
-``reg_rdata``      32    out     read data, valid while ``reg_ack`` is high
-``scan_en``        1     in      scan enable, 0 in functional mode
-``scan_in``        8     in      scan chain inputs
-``scan_out``       8     out     scan chain outputs, 0 until the chains are stitched
-================== ===== ======= ================================================================
+==================== ===== ===== ================================================================
+Port                 Width Dir   Function
+==================== ===== ===== ================================================================
+``clk``              1     in    core clock, 1.0 GHz
+``rst_n``            1     in    core reset, active low, asynchronous assertion
+``reg_clk``          1     in    register-port clock, 250 MHz, asynchronous to ``clk``
+``reg_rst_n``        1     in    register-port reset, active low, asynchronous assertion
+``in_data``          96    in    32 read-level codes, code ``i`` in bits ``3i+2`` to ``3i``
+``in_last``          1     in    last beat of a codeword
+``in_valid``         1     in    input beat valid
+``in_ready``         1     out   input beat accepted when both are high at a rising ``clk``
+``out_data``         64    out   64 hard decisions, variable ``64k + i`` of beat ``k`` in bit ``i``
+``out_last``         1     out   last beat of a payload (beat 223)
+``out_valid``        1     out   output beat valid
+``out_ready``        1     in    output beat taken when both are high at a rising ``clk``
+``stat_busy``        1     out   a codeword is in the block
+``stat_converged``   1     out   the last decode converged
+``stat_gave_up``     1     out   the last decode gave up
+``stat_frame_error`` 1     out   the last codeword's ``in_last`` was not on its beat 511
+``stat_iterations``  8     out   iterations of the last decode
+``stat_unsat``       12    out   unsatisfied checks at the last judgement
+``reg_req``          1     in    register request, four-phase
+``reg_we``           1     in    write when 1, read when 0
+``reg_addr``         8     in    register address
+``reg_wdata``        32    in    write data
+``reg_ack``          1     out   register acknowledge
+``reg_rdata``        32    out   read data, valid while ``reg_ack`` is high
+``scan_en``          1     in    scan enable, 0 in functional mode
+``scan_in``          8     in    scan chain inputs
+``scan_out``         8     out   scan chain outputs, 0 until the chains are stitched
+==================== ===== ===== ================================================================
 
 Input stream
 ------------
@@ -62,7 +62,8 @@ cycle. The beat is held by the sender while ``in_valid`` is high and
 Output stream and status
 ------------------------
 
-The payload is 224 beats of the hard decisions of block columns 0 to 111.
+The payload is 224 beats of the hard decisions of block columns 0 to 111. It
+leaves at most one beat every two cycles.
 ``out_data`` and ``out_last`` are held while ``out_valid`` is high and
 ``out_ready`` is low. ``out_ready`` may be low for any number of cycles.
 
@@ -84,7 +85,10 @@ An access is a four-phase handshake on ``reg_clk``:
 #. The requester lowers ``reg_req``.
 #. The block lowers ``reg_ack``. A new request may then be raised.
 
-An access takes about 4 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+An access takes about 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. After a
+core reset the core side waits 32 ``clk`` cycles before it performs a request,
+and after a register-port reset the front end waits 4 ``reg_clk`` cycles, so
+the first access after power-on takes about 14 ``reg_clk`` cycles.
 
 Registers
 ~~~~~~~~~

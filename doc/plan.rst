@@ -40,17 +40,16 @@ and ``model/lastovo_code.py``.
 Numbers and messages
 --------------------
 
-===================== ======================= ===============================
-Quantity              Format                  Range
-===================== ======================= ===============================
-read-level code       3 bits, unsigned        0 to 7
-channel LLR           4 bits, two's complement -8 to 7, from the LLR table
-check message ``R``   sign and 4-bit magnitude -15 to 15
-total ``T``           8 bits before, 7 after  -64 to 63 after saturation
-                      saturation
-variable message      sign and 4-bit magnitude magnitude saturated at 15
-hard decision         1 bit                   1 when ``T`` is negative
-===================== ======================= ===============================
+===================== ========================== ===============================
+Quantity              Format                     Range
+===================== ========================== ===============================
+read-level code       3 bits, unsigned           0 to 7
+channel LLR           4 bits, two's complement   -8 to 7, from the LLR table
+check message ``R``   sign and 4-bit magnitude   -15 to 15
+total ``T``           8 bits, then 7 bits        -64 to 63 after saturation
+variable message      sign and 4-bit magnitude   magnitude saturated at 15
+hard decision         1 bit                      1 when ``T`` is negative
+===================== ========================== ===============================
 
 A positive LLR favours bit value 0. The hard decision is the bit value.
 
@@ -128,7 +127,8 @@ Load
   512 beats a codeword. Beat ``4b + t`` carries variables ``32t`` to
   ``32t + 31`` of block column ``b``. Each block column is processed in
   initialization mode as soon as its four beats are in. The stream is ready
-  at most every other cycle on average.
+  at most every other cycle on average, and a load takes about 1,245 cycles
+  when the sender never stalls.
 
 Decode
   Iterations run over the 128 block columns in the order of the schedule
@@ -311,17 +311,20 @@ starts at 0 when a codeword's load begins.
 Clocks and resets
 -----------------
 
-========== ========== ================================ =============================
-Clock      Period     Uncertainty (setup, hold)        Domain
-========== ========== ================================ =============================
-``clk``    1.0 ns     30 ps, 8 ps                      the decoder and register file
-``reg_clk`` 4.0 ns    120 ps, 8 ps                     register-port front end
-========== ========== ================================ =============================
+=========== ========== ========================== =============================
+Clock       Period     Uncertainty (setup, hold)  Domain
+=========== ========== ========================== =============================
+``clk``     1.0 ns     30 ps, 8 ps                the decoder and register file
+``reg_clk`` 4.0 ns     120 ps, 8 ps               register-port front end
+=========== ========== ========================== =============================
 
 The clocks are asynchronous. Each has its own reset (``rst_n``, ``reg_rst_n``),
 asserted asynchronously and released by a two-stage synchronizer in its own
 domain. Every other flip-flop has a synchronous reset or none, because ASAP7
-has no scan flip-flop with an asynchronous reset.
+has no scan flip-flop with an asynchronous reset. The stream handshakes
+``in_ready`` and ``out_valid`` are forced low by a third synchronizer of the core
+reset (``u_stream_rst_sync``), which is placed by the stream pins. It keeps the
+reset tree of the whole core off their 450 ps port budget.
 
 Clock gates (a wrapper around the ICG cell, test enable on ``scan_en``) stop
 each lane and each group's rotators and merges while no codeword is loaded or
@@ -350,7 +353,8 @@ Instance                                         Contents
 ``u_sched``, ``u_mon``                           scheduler, monitor
 ``u_load``, ``u_unload``                         loader, unloader and status
 ``u_regs``, ``u_regport``                        register file, register-port front end
-``u_rst_sync``, ``u_reg_rst_sync``               reset synchronizers
+``u_rst_sync``, ``u_stream_rst_sync``            core reset synchronizers
+``u_reg_rst_sync``                               register-port reset synchronizer
 ================================================ ===============================================
 
 A register belongs to slice ``l`` exactly when its name contains

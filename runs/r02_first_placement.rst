@@ -20,16 +20,16 @@ Vt mix                         LVT 29.4%, RVT 69.7%, SLVT 0.9% of cells
 
 Worst paths at SS by stage:
 
-============================================ ======================= ==========
-Stage                                        From, to                 Slack (ps)
-============================================ ======================= ==========
-c3, five-operand sum                         ``signs_c3``, ``total_c4`` +29.9
-c3, five-operand sum                         ``slot_q``, ``total_c4``   +54.0
-c4, saturation and messages                  ``total_c4``, ``magnitude`` +33.7
-scheduler                                    ``decode_count``          +39.5
-monitor                                      ``total_held``, ``count``  +76.7
-c2, read rotator                             ``ordinal_c``, ``slot_q``  +138.6
-============================================ ======================= ==========
+============================ ================================== ==========
+Stage                        From, to                           Slack (ps)
+============================ ================================== ==========
+c3, five-operand sum         ``signs_c3``, ``total_c4``         +29.9
+c3, five-operand sum         ``slot_q``, ``total_c4``           +54.0
+c4, saturation and messages  ``total_c4``, ``magnitude``        +33.7
+scheduler                    ``decode_count``                   +39.5
+monitor                      ``total_held``, ``count``          +76.7
+c2, read rotator             ``ordinal_c``, ``slot_q``          +138.6
+============================ ================================== ==========
 
 The worst c3 path starts at an x1 slice flip-flop (95 ps clock to output) and
 runs through an 11-deep ripple of full adders (about 560 ps). The fix belongs
