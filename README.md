@@ -1,0 +1,105 @@
+# Lastovo-LDPC
+
+Lastovo-LDPC is a column-layered offset min-sum LDPC decoder for the enterprise
+SSD controller. It decodes one fixed quasi-cyclic code (16,384 bits, rate 7/8,
+128-bit circulants in 128 block columns and 16 block rows) from 3-bit soft
+reads and returns the 1,792-byte payload with a status. Sixteen lanes take one
+residue class of a block column a cycle, and a monitor counts unsatisfied
+checks to stop at zero or give up when the count stops falling. The block
+`lastovo` is hardened flat on ASAP7 at 1.0 GHz, with ten SRAM macros and its
+datapath registers placed in 16 lane slices.
+
+![Placed layout](doc/layout.png)
+
+The design is **not signed off**. It has been taken through detailed placement
+at full size. The clock tree, routing and a whole sign-off run have not been
+made yet.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 30 ps uncertainty | met after detailed placement, WNS +0.2 ps, TNS 0 (ideal clocks) | [r03](runs/r03_stream_reset.rst) |
+| Hold | met at FF, 8 ps uncertainty | not yet measured (needs the clock tree) | |
+| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload` |
+| Size | about 50,000 cells, at most 100,000 | 46,016 cells after synthesis | [r01](runs/r01_first_synthesis.rst) |
+| Outline | 2:1, long edge south, 52% utilization | 324.54 x 162.27 um die, 52.07% at the floorplan | [r03](runs/r03_stream_reset.rst) |
+| Slices | every slice register in its slice, within 2 um of its site | 12,160 registers, all on their site | [r03](runs/r03_stream_reset.rst) |
+| SLVT share | at most 32% of cells | 0.9% after placement | [r02](runs/r02_first_placement.rst) |
+| Scan | eight chains | 8 chains of 1,729 to 1,730 flops, one lockup latch | [r03](runs/r03_stream_reset.rst) |
+| Layers | signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
+| Static IR drop | at most 2% per rail | not yet run | |
+| Sign-off | SIGNOFF PASS | not yet run; the early run passes its checks (PARTIAL) | `make early` |
+
+The figures of this table were made at the commit that last changed it; the
+run records in `runs/` give the details.
+
+## What is closed and what is open
+
+Closed: the specification (`doc/plan.rst`), the interface description
+(`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
+generated code, schedule and reference model, the RTL at full size at 16 and 8
+lanes, the testbench (12 runs, passing in both simulators and at both lane
+counts), the constraints of both modes, synthesis with an equivalence proof,
+and the layout through detailed placement with scan chains and slices.
+
+Open:
+
+* Clock tree, routing, GDS and a whole sign-off run.
+* Review row R11: the merge rule that the requirements fix lets a row's
+  second minimum only fall, so decoding stalls at noise levels that a min-sum
+  decoder would correct. The workload case therefore runs at low noise.
+* The lane's five-operand sum leaves no margin at placement and is being
+  shortened in the RTL.
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+It runs the model and generator tests, the sign-off command's lock, design,
+bench and mutant checks, the bench at 8 lanes, synthesis, the equivalence
+proof, the layout through detailed placement, the floorplan, scan and slice
+checks, and the early sign-off run on the placed design. CI runs it through
+`.ci/run`, which first installs the Python packages in `requirements.txt`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make` | synthesis, placement, placed-timing reports, the picture and the checks |
+| `make gen` | regenerates the code tables, the schedule and the test cases |
+| `make bench`, `make bench-lanes8`, `make bench-four-state` | the testbench in the two-state and four-state simulators |
+| `make synth`, `make equiv`, `make synth-cells` | synthesis, the equivalence proof, cells by unit |
+| `make place report check` | layout through detailed placement, its reports and checks |
+| `make early` | the sign-off command's early run on the placed design |
+| `make signoff` | a whole sign-off run |
+
+Build products go to `build/`, which can be a link to a cache folder.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` counts as signed off. It also needs the team's synthesis,
+place-and-route, simulation and equivalence tools, the open tools of the
+OpenROAD flow (OpenROAD, KLayout), Verilator, Python 3 with NumPy and pytest,
+and the ASAP7 kit of the flow. `tools/README.rst` names the tools, their
+versions and which one runs each step. All tool-specific commands and options
+live in `tools/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review, layout picture |
+| `rtl/` | SystemVerilog RTL, one module per file, and the generated code and schedule packages |
+| `model/` | bit-exact reference model and the generated tables |
+| `scripts/` | generators, bench runner, cell count and layout checks |
+| `tb/` | testbench, macro models and the clock-gate cell model for simulation |
+| `tests/` | model tests and the test cases (`tests/cases/`) |
+| `constraints/` | SDC of the modes `func` and `shift` |
+| `flow/` | floorplan, pin order, power grid, scan, slice and placement scripts |
+| `tools/` | tool layer: make include, synthesis script, equivalence job |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | table of runs and their records |
