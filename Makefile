@@ -43,7 +43,7 @@ early: place
 	$(SIGNOFF) run signoff/lastovo.toml --early $(FLOW_BUILD)/place/lastovo.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # Continuous integration
-ci: test-model function-signoff bench-lanes8 synth equiv place check early
+ci: test-model function-signoff bench-lanes8 synth equiv place report check early
 
 # Whole sign-off run
 signoff: all

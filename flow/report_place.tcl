@@ -44,6 +44,13 @@ foreach entry [lsort -real -index 1 [lmap {key value} $worst { list $key [lindex
 close $table
 puts "place report: [dict size $worst] register groups within $margin of failing setup, see $reports/setup_groups.rpt"
 
-# Route globally to judge congestion
+# Check placement and both supply nets
+# Either check stops the script with an error, so an illegal macro or cell or an
+# unconnected supply fails the stage.
 check_placement -verbose
+source [file join [file dirname [info script]] layer_rc.tcl]
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Route globally to judge congestion
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

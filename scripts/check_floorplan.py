@@ -312,6 +312,12 @@ def main():
     boxes = {name: box_of(c, masters) for name, c in macros.items()}
     clashes = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
     check.item("macros:overlap", not clashes, f"{len(clashes)} overlapping macro pairs")
+
+    # Hold the macros inside the core
+    outside = [name for name, box in boxes.items()
+               if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6]
+    check.item("macros:inside", not outside, f"{len(boxes) - len(outside)} of {len(boxes)} macros inside the core"
+               + (f", outside: {outside}" if outside else ""))
     arrangement = []
     expected = {"u_sign_ram.u_macro": "FN", "u_chan_ram.u_macro": "N"}
     for name, orient in expected.items():
