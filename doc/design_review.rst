@@ -31,7 +31,8 @@ result where a run has been made, and says "not yet run" otherwise.
        datapath assertion (no word read again within 7 cycles) in every
        testbench run; the run ``test=mixed_pair`` checks that one iteration
        takes exactly the cycles that the rule predicts; the model's test of the
-       rule on this pair. Not yet run.
+       rule on this pair. Passed: no assertion fired in the 12 runs, and one
+       iteration took 1,085 cycles, as predicted.
    * - R2
      - The lane stage as first planned (index compare, min and min2 selection,
        offset and floor, sign, five-operand sum, carry-propagate add,
@@ -42,7 +43,8 @@ result where a run has been made, and says "not yet run" otherwise.
        before the read rotator, which carries the selected magnitude and the
        sign product. Saturation moves to the next stage.
      - placed timing at SS, with the lane stage's worst path in the run
-       record. Not yet run.
+       record. Run r03: met by +0.2 ps after placement, with the five-operand
+       sum still the worst stage, so its arithmetic is being shortened.
    * - R3
      - A register write to the LLR table or the offset during iteration 3
        changes only later columns, at a point that moves with the synchronizer,
@@ -54,7 +56,7 @@ result where a run has been made, and says "not yet run" otherwise.
        copied when a codeword's first beat is accepted. The stop rule compares
        with "reaches or passes".
      - run ``test=midwrite`` (writes mid-load and mid-decode) and
-       ``test=limits``. Not yet run.
+       ``test=limits``. Both pass.
    * - R4
      - ``rst_n`` falls 0.3 ns after an edge while ``in_valid`` and ``in_ready``
        are high. With ``in_ready`` from a flip-flop with a synchronous reset, the
@@ -67,7 +69,7 @@ result where a run has been made, and says "not yet run" otherwise.
        next beat accepted is beat 0. ``in_last`` lets the loader detect a
        codeword that was cut short, and the status reports it.
      - runs ``test=core_reset`` (mid-load, mid-decode, mid-unload),
-       ``test=first_cycle`` and ``test=frame``. Not yet run.
+       ``test=first_cycle`` and ``test=frame``. All pass.
    * - R5
      - The core side raises the register acknowledge and ``rst_n`` clears it one
        edge later, so a 1 ns pulse reaches a synchronizer that samples every
@@ -78,7 +80,7 @@ result where a run has been made, and says "not yet run" otherwise.
        access while the core is in reset, and every access is acknowledged
        exactly once.
      - runs ``test=port_reset`` (each reset in each phase) and
-       ``test=first_cycle``. Not yet run.
+       ``test=first_cycle``. Both pass.
    * - R6
      - The clock gate is closed while reset is asserted, so lanes, rotators and
        merges keep their power-up state. Up to 7 cycles of merges that do not
@@ -116,13 +118,16 @@ result where a run has been made, and says "not yet run" otherwise.
      - medium
      - The core is estimated at about 325 x 163 um, and the outline is fixed at
        RTL freeze from the scan-swapped netlist.
-     - the floorplan check script on the final placement. Not yet run.
+     - the floorplan check script on the final placement. At placement (run
+       r03) the outline from the scan-swapped netlist is 324.54 x 162.27 um
+       at 52.07%, and the check passes. The final placement is not yet made.
    * - R10
      - At 8 lanes the summary address "block row * 4 + residue / 2" maps block
        row 0, residue 8 and block row 1, residue 0 to the same word.
      - medium
      - The address is ``row * (64 / LANES) + q / 2``.
-     - a testbench build and run at ``LANES = 8``. Not yet run.
+     - a testbench build and run at ``LANES = 8``. All 12 runs pass, and an
+       iteration takes 2,109 cycles.
    * - R11
      - Found with the reference model after the review. The merge keeps
        ``min2`` when it replaces the edge's own entry, and no other case can
