@@ -9,6 +9,7 @@ CI_OUT ?= build/ci
 include tools/tools.mk
 include tools/synth.mk
 include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: all gen test-model bench bench-lanes8 bench-four-state function-signoff early ci ci-flow signoff
 
