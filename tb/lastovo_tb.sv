@@ -1,11 +1,19 @@
 // Lastovo-LDPC testbench
 
+`timescale 1ns / 1ps
+
 module lastovo_tb;
 
   // Case store sizes
   localparam int MAX_WORDS = 32;
   localparam int IN_BEATS = 512;
   localparam int OUT_BEATS = 224;
+
+  // Code sizes
+  localparam int BLOCK_COLUMNS = 128;
+  localparam int CIRCULANT = 128;
+  localparam int VARIABLES = BLOCK_COLUMNS * CIRCULANT;
+  localparam int CHECKS = 16 * CIRCULANT;
 
   // Register addresses
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -157,6 +165,16 @@ module lastovo_tb;
   longint expect_failures;
   longint expect_iterations;
 
+  // Bench decoder state
+  int model_llr [VARIABLES];
+  bit model_hard [VARIABLES];
+  bit [3:0] model_edge [VARIABLES];
+  int model_min [CHECKS];
+  int model_min2 [CHECKS];
+  int model_idx [CHECKS];
+  bit model_sgn [CHECKS];
+  bit model_par [CHECKS];
+
   // Report one error
   task automatic error(input string message);
     errors++;
@@ -240,6 +258,12 @@ module lastovo_tb;
         if (out_valid !== 1'b0)
           error("out_valid is not 0 while rst_n is low");
       end
+
+      // Check that the first edge in reset cleared the status
+      // The power-on reset is left out, since no falling edge of rst_n starts it.
+      if (core_reset_done && edges_in_reset > 1 && (status_now !== '0 || stat_busy !== 1'b0))
+        error($sformatf("status %h, busy %b at rising clk edge %0d while rst_n is low, expected 0",
+                        status_now, stat_busy, edges_in_reset));
     end else if (core_reset_done) begin
       edges_in_reset = 0;
       if (edges_after_reset < 1000)
@@ -531,6 +555,220 @@ module lastovo_tb;
   function automatic logic [31:0] word_cfg(input int word, input int field);
     return case_cfg[word * 4 + field][31:0];
   endfunction
+
+  // Process one block column in the bench's decoder
+  // Each check of a group meets the column once, so the variables may update the summaries one
+  // after the other.
+  function automatic void model_column(input int b, input bit init, input int offset);
+    int check [4];
+    int own [4];
+    int message [4];
+    for (int j = 0; j < CIRCULANT; j++) begin
+      int v;
+      int total;
+      bit new_hard;
+      bit old_hard;
+      v = CIRCULANT * b + j;
+
+      // Form the check messages and the total
+      total = model_llr[v];
+      for (int g = 0; g < 4; g++) begin
+        int m;
+        check[g] = CIRCULANT * (4 * g + int'(lastovo_code_pkg::CODE_ROW[b][g]))
+                 + (j + int'(lastovo_code_pkg::CODE_SHIFT[b][g])) % CIRCULANT;
+        own[g] = int'(lastovo_code_pkg::CODE_ORD[b][g]);
+        if (init) begin
+          if (own[g] == 0) begin
+            model_min[check[g]] = 15;
+            model_min2[check[g]] = 15;
+            model_idx[check[g]] = 0;
+            model_sgn[check[g]] = 1'b0;
+            model_par[check[g]] = 1'b0;
+          end
+          message[g] = 0;
+        end else begin
+          m = model_idx[check[g]] == own[g] ? model_min2[check[g]] : model_min[check[g]];
+          m = m > offset ? m - offset : 0;
+          message[g] = (model_sgn[check[g]] ^ model_edge[v][g]) ? -m : m;
+        end
+        total += message[g];
+      end
+      if (total > 63)
+        total = 63;
+      if (total < -64)
+        total = -64;
+      new_hard = total < 0;
+      old_hard = init ? 1'b0 : model_hard[v];
+
+      // Merge the variable messages
+      for (int g = 0; g < 4; g++) begin
+        int c;
+        int q;
+        int x;
+        bit new_sign;
+        bit old_sign;
+        c = check[g];
+        q = total - message[g];
+        new_sign = q < 0;
+        x = q < 0 ? -q : q;
+        if (x > 15)
+          x = 15;
+        old_sign = init ? 1'b0 : model_edge[v][g];
+        if (model_idx[c] == own[g]) begin
+          if (x < model_min2[c])
+            model_min[c] = x;
+          else
+            model_min[c] = model_min2[c];
+        end else if (x < model_min[c]) begin
+          model_min2[c] = model_min[c];
+          model_min[c] = x;
+          model_idx[c] = own[g];
+        end else if (x < model_min2[c]) begin
+          model_min2[c] = x;
+        end
+        model_sgn[c] ^= old_sign ^ new_sign;
+        model_par[c] ^= old_hard ^ new_hard;
+        model_edge[v][g] = new_sign;
+      end
+      model_hard[v] = new_hard;
+    end
+  endfunction
+
+  // Count the unsatisfied checks of the bench's decoder
+  function automatic int model_unsatisfied();
+    int count;
+    count = 0;
+    foreach (model_par[c]) count += int'(model_par[c]);
+    return count;
+  endfunction
+
+  // Decode a codeword of the case in the bench's decoder and return its status
+  function automatic logic [22:0] model_decode(input int word, input logic [31:0] llr_table, input int offset,
+                                              input int max_iter, input int give_up);
+    int last;
+    int count;
+    int best;
+    int stale;
+    int iteration;
+    bit converged;
+    bit gave_up;
+    bit frame_error;
+    last = int'(case_frame[word][9:0]);
+    frame_error = case_frame[word][12] || last != IN_BEATS - 1;
+
+    // Look up the LLRs, with code 0 after a cut-short codeword's last beat
+    for (int v = 0; v < VARIABLES; v++) begin
+      int code;
+      code = v / 32 <= last ? int'(case_in[word * IN_BEATS + v / 32][3 * (v % 32) +: 3]) : 0;
+      model_llr[v] = int'($signed(llr_table[4 * code +: 4]));
+    end
+
+    // Load in column order
+    for (int b = 0; b < BLOCK_COLUMNS; b++)
+      model_column(b, 1'b1, offset);
+
+    // Judge and iterate in schedule order
+    iteration = 0;
+    count = model_unsatisfied();
+    best = count;
+    stale = 0;
+    converged = 1'b0;
+    gave_up = 1'b0;
+    forever begin
+      if (count == 0) begin
+        converged = 1'b1;
+        break;
+      end
+      if (iteration == 0) begin
+        best = count;
+      end else if (count < best) begin
+        best = count;
+        stale = 0;
+      end else begin
+        stale++;
+      end
+      if (give_up != 0 && stale >= give_up) begin
+        gave_up = 1'b1;
+        break;
+      end
+      if (iteration >= max_iter)
+        break;
+      for (int p = 0; p < BLOCK_COLUMNS; p++)
+        model_column(int'(lastovo_sched_pkg::SCHED_COL[p]), 1'b0, offset);
+      iteration++;
+      count = model_unsatisfied();
+    end
+    return {frame_error, gave_up, converged, 12'(count), 8'(iteration)};
+  endfunction
+
+  // Pack one payload beat from the bench's decoder
+  function automatic logic [63:0] model_beat(input int beat);
+    logic [63:0] bits;
+    for (int i = 0; i < 64; i++)
+      bits[i] = model_hard[64 * beat + i];
+    return bits;
+  endfunction
+
+  // Set the read code of one variable of a codeword in the case store
+  task automatic set_code(input int word, input int variable, input logic [2:0] code);
+    case_in[word * IN_BEATS + variable / 32][3 * (variable % 32) +: 3] = code;
+  endtask
+
+  // Build a codeword of confident zeros with errors in the column that the schedule runs last
+  // The residue issued last is read as weak 1s and one earlier variable as a confident 1. With
+  // OFFSET 6 only the weak reads are corrected, all by the last residue of the first iteration.
+  task automatic build_late_word(input int word);
+    int column;
+    int residues;
+    int first;
+    int last;
+    column = int'(lastovo_sched_pkg::SCHED_COL[BLOCK_COLUMNS - 1]);
+    residues = CIRCULANT / lanes;
+    first = int'(lanes == 8 ? lastovo_sched_pkg::SCHED8_FIRST[BLOCK_COLUMNS - 1]
+                            : lastovo_sched_pkg::SCHED16_FIRST[BLOCK_COLUMNS - 1]);
+    last = (first + residues - 1) % residues;
+    for (int beat = 0; beat < IN_BEATS; beat++)
+      case_in[word * IN_BEATS + beat] = '0;
+    for (int l = 0; l < lanes; l++)
+      set_code(word, CIRCULANT * column + last + residues * l, 3'd4);
+    set_code(word, CIRCULANT * column + first, 3'd7);
+    case_frame[word] = {1'b0, 32'd511};
+    note($sformatf("codeword %0d built: column %0d, residue %0d read weak, variable %0d read wrong",
+                   word, column, last, first));
+  endtask
+
+  // Compare the bench's decoder with the stored results of the case
+  task automatic check_model();
+    logic [22:0] status;
+    int differing;
+    for (int k = 0; k < case_words; k++) begin
+      status = model_decode(k, word_cfg(k, 0), int'(word_cfg(k, 1)), int'(word_cfg(k, 2)), int'(word_cfg(k, 3)));
+      differing = 0;
+      for (int beat = 0; beat < OUT_BEATS; beat++)
+        if (model_beat(beat) !== case_out[k * OUT_BEATS + beat][63:0])
+          differing++;
+      if (status !== case_stat[k][22:0] || differing != 0)
+        error($sformatf("bench decoder on codeword %0d of %s: status %h, %0d payload beats differ from the case",
+                        k, case_name, status, differing));
+    end
+    note($sformatf("bench decoder agrees with the %0d codewords of %s", case_words, case_name));
+  endtask
+
+  // Replace a codeword's configuration and expected results with those of the bench's decoder
+  task automatic model_expect(input int word, input logic [31:0] llr_table, input logic [31:0] offset,
+                              input logic [31:0] max_iter, input logic [31:0] give_up);
+    logic [22:0] status;
+    status = model_decode(word, llr_table, int'(offset), int'(max_iter), int'(give_up));
+    case_cfg[word * 4] = {1'b0, llr_table};
+    case_cfg[word * 4 + 1] = {1'b0, offset};
+    case_cfg[word * 4 + 2] = {1'b0, max_iter};
+    case_cfg[word * 4 + 3] = {1'b0, give_up};
+    for (int beat = 0; beat < OUT_BEATS; beat++)
+      case_out[word * OUT_BEATS + beat] = {1'b0, model_beat(beat)};
+    case_stat[word] = {10'b0, status};
+    note($sformatf("codeword %0d with LLR_TABLE %h, OFFSET %0d, MAX_ITER %0d, GIVE_UP %0d: the bench decoder gives %s",
+                   word, llr_table, offset, max_iter, give_up, status_text(status)));
+  endtask
 
   // Raise a register request
   task automatic reg_raise(input bit we, input logic [7:0] addr, input logic [31:0] wdata);
@@ -868,7 +1106,11 @@ module lastovo_tb;
     logic [31:0] patterns [4];
     logic [7:0] writable [4];
     logic [7:0] read_only [6];
+    logic [31:0] hard_reads [3];
+    logic [31:0] hard_offsets [3];
     patterns = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A};
+    hard_reads = '{32'hEEEE2222, 32'hCCCC4444, 32'hFFFF1111};
+    hard_offsets = '{32'd1, 32'd2, 32'd0};
     writable = '{ADDR_LLR_TABLE, ADDR_OFFSET, ADDR_MAX_ITER, ADDR_GIVE_UP};
     read_only = '{ADDR_ID, ADDR_CODEWORDS, ADDR_FAILURES, ADDR_ITERATIONS, ADDR_DEC_CYCLES, ADDR_LAST_STATUS};
     load_case("config");
@@ -916,6 +1158,17 @@ module lastovo_tb;
       check_last_status(k);
     end
     check_counters("after the configuration case");
+
+    // Decode with two-level tables against the bench's decoder
+    check_model();
+    foreach (hard_reads[i]) begin
+      model_expect(i, hard_reads[i], hard_offsets[i], 32'd8, 32'd3);
+      apply_cfg(i);
+      send_word(i, 0);
+      wait_words(words_done + 1, word_limit(i));
+      check_last_status(i);
+    end
+    check_counters("after the two-level tables");
   endtask
 
   // Run: midwrite
@@ -961,9 +1214,15 @@ module lastovo_tb;
     logic [31:0] expected;
     load_case("limits");
     load_timing();
+
+    // Add a codeword whose last correction comes with the last residue of an iteration
+    check_model();
+    build_late_word(case_words);
+    model_expect(case_words, LLR_TABLE_RESET, 32'd6, 32'd8, 32'd2);
+
     power_on(1'b1);
     cycles_before = 0;
-    for (int k = 0; k < case_words; k++) begin
+    for (int k = 0; k <= case_words; k++) begin
       note($sformatf("codeword %0d with MAX_ITER %0d, GIVE_UP %0d", k, word_cfg(k, 2), word_cfg(k, 3)));
       apply_cfg(k);
       send_word(k, 0);
