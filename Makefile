@@ -35,9 +35,9 @@ bench-lanes8:
 bench-four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" $(PYTHON) scripts/run_bench.py --jobs 4 --four-state
 
-# Sign-off of the sources: lock, design, bench and mutants
+# Sign-off of the sources: lock, design, bench, coverage and mutants
 function-signoff:
-	$(SIGNOFF) run signoff/lastovo.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/lastovo.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
 
 # Constraints and taps on the placed design
 early: place
