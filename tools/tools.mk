@@ -10,6 +10,10 @@ SYNTH_SUMMARY = grep -E "PROOF-001|FLOW-04[0-7]"
 # Place and route
 PNR_EXE ?= /usr/local/bin/laypnr
 
+# Bound the skew of the clock tree, since the router's tree builder otherwise spends
+# skew on setup and leaves hold repair more than it can buffer.
+PNR_CTS_ARGS ?= -max_skew 20
+
 # Four-state simulation, with the file list, top and seed filled in by the bench runner
 SIM ?= poppy
 SIM_THREADS ?= 4
