@@ -51,5 +51,32 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_tree.tcl
 export PLACE_DENSITY = 0.60
 
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, once the macros' clock pins hang on the
+# register tree and the constraints are read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# The router's own bound on the tree's skew comes from tools/ as PNR_CTS_ARGS.
+# Unbounded, the tree spent 160 ps of skew on setup and broke hold at 2,600 ends.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  $(PNR_CTS_ARGS)
+export HOLD_SLACK_MARGIN = 5
+
+# Setup repair's last pass may also change the clock tree, after the macros'
+# clock taps have been chosen, so it is left out.
+export SKIP_LAST_GASP = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# Detailed route
+# The kit's technology LEF has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

@@ -1,4 +1,4 @@
-# Lastovo layout through detailed placement
+# Lastovo layout
 
 ifndef PNR_EXE
 -include tools/tools.mk
@@ -23,11 +23,11 @@ LAYOUT_IMAGE ?= $(CURDIR)/doc/layout.png
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
-  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE)
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 WRITE_DEF = $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 FLOW_SETTINGS = $(PNR_EXE) threads=$(FLOW_THREADS) netlist=$(abspath $(NETLIST)) sdc=$(abspath $(SDC))
 
-.PHONY: netlist floorplan slices place report picture check flow-clean FORCE
+.PHONY: netlist floorplan slices place cts groute droute final report picture check flow-clean FORCE
 
 # Inputs of each stage
 INPUTS_netlist = $(NETLIST) $(SDC) flow/config.mk
@@ -37,24 +37,39 @@ INPUTS_slices = $(FLOW_BUILD)/floorplan/lastovo.def $(FLOW_BUILD)/floorplan/outl
   flow/slices.py scripts/layout_files.py
 INPUTS_place = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_BUILD)/slices/slices.tcl \
   flow/config.mk flow/slice_place.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
+INPUTS_cts = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(SDC) flow/config.mk flow/cts_pre.tcl \
+  flow/cts_post.tcl flow/clock_report.tcl
+SETTINGS_cts = $(PNR_CTS_ARGS)
+INPUTS_groute = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/route_pre.tcl
+INPUTS_droute = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
+INPUTS_final = $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/3_macro_inputs.txt \
+  flow/config.mk flow/layer_rc.tcl flow/report_final.tcl flow/clock_report.tcl
 
 # Content stamps
 # A stamp is rewritten only when the hash of its stage's inputs changes, so
 # make reruns a stage for new content and never for a new file time alone.
 $(FLOW_BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_SETTINGS)"; sha256sum $(INPUTS_$*); } > $@.new
+	@{ echo "$(FLOW_SETTINGS) $(SETTINGS_$*)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 $(FLOW_BUILD)/netlist/inputs.sha: $(NETLIST) $(SDC)
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/netlist/done
 $(FLOW_BUILD)/slices/inputs.sha: $(FLOW_BUILD)/floorplan/done
 $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/slices/done
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/done
+$(FLOW_BUILD)/groute/inputs.sha: $(FLOW_BUILD)/cts/done
+$(FLOW_BUILD)/droute/inputs.sha: $(FLOW_BUILD)/groute/done
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/droute/done
 
 netlist: $(FLOW_BUILD)/netlist/done
 floorplan: $(FLOW_BUILD)/floorplan/done
 slices: $(FLOW_BUILD)/slices/done
 place: $(FLOW_BUILD)/place/done
+cts: $(FLOW_BUILD)/cts/done
+groute: $(FLOW_BUILD)/groute/done
+droute: $(FLOW_BUILD)/droute/done
+final: $(FLOW_BUILD)/final/done
 
 # Read the netlist
 $(FLOW_BUILD)/netlist/done: $(FLOW_BUILD)/netlist/inputs.sha
@@ -90,6 +105,40 @@ $(FLOW_BUILD)/place/done: $(FLOW_BUILD)/place/inputs.sha
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_BUILD)/place/lastovo.def $(WRITE_DEF)
 	touch $@
 
+# Clock tree, macro clock taps and timing repair
+$(FLOW_BUILD)/cts/done: $(FLOW_BUILD)/cts/inputs.sha
+	@echo "flow: clock tree"
+	@test -n "$(PNR_CTS_ARGS)" || { echo "flow: PNR_CTS_ARGS is not set; tools/tools.mk bounds the tree's skew"; exit 1; }
+	$(STOCK_FLOW) do-4_1_cts do-4_cts
+	ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(FLOW_BUILD)/cts/lastovo.def $(WRITE_DEF)
+	touch $@
+
+# Global route and repair on its wires
+$(FLOW_BUILD)/groute/done: $(FLOW_BUILD)/groute/inputs.sha
+	@echo "flow: global route"
+	$(STOCK_FLOW) do-5_1_grt
+	ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb DEF_FILE=$(FLOW_BUILD)/groute/lastovo.def $(WRITE_DEF)
+	touch $@
+
+# Detailed route
+$(FLOW_BUILD)/droute/done: $(FLOW_BUILD)/droute/inputs.sha
+	@echo "flow: detailed route"
+	$(STOCK_FLOW) do-5_2_route
+	ODB_FILE=$(FLOW_RESULTS)/5_2_route.odb DEF_FILE=$(FLOW_BUILD)/droute/lastovo.def $(WRITE_DEF)
+	touch $@
+
+# Fill, final database and DEF, extracted timing at both corners, GDS
+$(FLOW_BUILD)/final/done: $(FLOW_BUILD)/final/inputs.sha
+	@echo "flow: fill, final report and GDS"
+	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	  do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final/lastovo.odb
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/final/lastovo.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final/lastovo.gds
+	FINAL_REPORT_DIR=$(FLOW_BUILD)/final/reports $(STOCK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl \
+	  RUN_LOG_NAME_STEM=6_report_corners
+	touch $@
+
 # Placed timing and congestion
 report: $(FLOW_BUILD)/place/done
 	PLACE_REPORT_DIR=$(FLOW_BUILD)/place/reports $(STOCK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
@@ -97,11 +146,11 @@ report: $(FLOW_BUILD)/place/done
 
 # Layout picture
 # The viewer needs a wide picture to draw the cells; it is then scaled down.
-picture: $(FLOW_BUILD)/place/done
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/place/lastovo.def \
-	  LAYOUT_IMAGE=$(FLOW_BUILD)/place/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
+picture: $(FLOW_BUILD)/final/done
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final/lastovo.def \
+	  LAYOUT_IMAGE=$(FLOW_BUILD)/final/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(VIEWER) -no_init -exit flow/layout_image.tcl
-	convert $(FLOW_BUILD)/place/layout.png -resize 1000x -colors 24 $(LAYOUT_IMAGE)
+	convert $(FLOW_BUILD)/final/layout.png -resize 1000x -colors 24 $(LAYOUT_IMAGE)
 
 # Floorplan, scan and slice checks
 check: $(FLOW_BUILD)/place/done
@@ -113,4 +162,5 @@ check: $(FLOW_BUILD)/place/done
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/netlist $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/slices $(FLOW_BUILD)/place \
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/droute $(FLOW_BUILD)/final \
 	  $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

@@ -68,9 +68,9 @@ while { [llength $sinks] > 1 } {
   set next_sinks {}
   set index 0
   foreach cluster [scan_tree_clusters $sinks $size] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # Name buffer and net apart, since netlist readers refuse a cell and a wire of one name
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
     set x 0
     set y 0
     foreach sink $cluster {

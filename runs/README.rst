@@ -41,3 +41,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 2,764 at placement
      - not routed
      - 8,304
+   * - `r05 <r05_first_route.rst>`_
+     - GDS (routed and filled)
+     - +56.8 (sign-off +69.5)
+     - 0
+     - +8.2 (sign-off +7.4)
+     - 0 after repair
+     - 0 router violations (deck not run)
+     - 8,852 (54,893 cells)
