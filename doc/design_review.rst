@@ -107,10 +107,13 @@ result where a run has been made, and says "not yet run" otherwise.
        to 30 ps short. One or two hold buffers a pin would add 2,600 to 5,300
        cells in the pin fields.
      - medium
-     - The macros' clock pins are tapped one buffer level above the register
-       leaves, and the read and write stages give up some setup slack for it.
+     - The macros' clock pins are tapped above the register leaves, and the
+       read and write stages give up some setup slack for it. One level left
+       343 macro inputs under the hold margin, so each macro has its own clock
+       buffer two levels above the leaves.
      - hold at FF after the clock tree, with the count of hold buffers at macro
-       pins in the run record. Not yet run.
+       pins in the run record. Run r05: hold met at FF (+7.4 ps in sign-off
+       timing); 324 hold buffers sit ahead of 256 of the 2,644 macro inputs.
    * - R9
      - The outline was sized from cells before scan. About 13,000 registers
        become scan flip-flops, and tree, hold and repair buffers follow, so a

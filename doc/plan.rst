@@ -359,3 +359,59 @@ Instance                                         Contents
 
 A register belongs to slice ``l`` exactly when its name contains
 ``g_lane[l]`` or ``g_slot[l]``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge south, at 52% utilization
+(cells, taps and macros over the core). The macros take 18,035 um2 (two
+fakeram7_256x256 of 33.25 x 84.0 um and eight fakeram7_64x256 of
+33.25 x 46.8 um). With about 9,500 um2 of cells after scan and repair, the core
+comes to ``(18,035 + 9,500) / 0.52 = 52,950 um2``, or about 325 x 163 um. The
+floorplan script computes the exact outline from the scan-swapped netlist, and
+it is fixed at RTL freeze.
+
+The floorplan follows the summary loop:
+
+* The four row groups take four columns of the core, west to east. Each
+  column has its group's even-residue summary macro on the north edge and its
+  odd-residue macro on the south edge, with the group's rotators and merges
+  between them. Every macro's pins (all on its left edge, on M4) face a
+  channel inside its own group column. Groups 0 and 2 are placed R0 and groups
+  1 and 3 MY, so the macros stand back to back in pairs. Macros are never
+  turned by 90 degrees.
+* The 16 slices are horizontal bands of 16 rows (4.32 um) between the two
+  macro rows, lane 0 at the south. The space between the macro rows is about
+  63 um, so the outer two bands reach about 3 um into the macro rows and use
+  only the channel rows there. Slice ``l`` holds lane ``l``, the read-rotator
+  outputs for lane ``l`` and, in each group's column, the write-rotator outputs
+  and merges of slot ``l``. A lane's sum crosses the groups horizontally, while
+  each rotator stays inside its own column.
+* The edge-sign memory stands at the west end (MY) and the channel memory at
+  the east end (R0), both centred vertically with their pins facing inward.
+  The stream pins lie on the south edge under the channel memory, in the order
+  of ``flow/pin_order.txt``: status, output stream, input stream, each with its
+  data bits in order and then its last, valid and ready signals. The register
+  port, the clocks, the resets and the scan pins are on the west edge.
+* Signals route on M2 to M7 and may cross macros on M5 to M7. The supply uses
+  the M1 and M2 rails, a lower mesh that takes the macros' M4 pins, and a mesh
+  on M8 and M9 that is fed at the block's M9 pins.
+
+Clock tree and scan
+-------------------
+
+Both clocks are built as trees from their west-edge pins, with the skew
+bounded to 20 ps. Each of the ten macros has a clock buffer of its own beside
+its clock pin, tapped two buffer levels above the register leaves, so that the
+macro inputs meet the 50 ps hold time (55 ps with the 10% derate of a
+typical-only view) at FF without a hold buffer on most of their 2,644 pins.
+One level, as first planned, still left 343 macro inputs under the hold margin
+(run r05).
+
+The flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by location into eight chains after a first global placement,
+because the flow's own scan commands fail on ASAP7. The scan flip-flop has
+only an inverted output, so the chains invert. A chain that passes from
+``reg_clk`` flip-flops to ``clk`` flip-flops does so through a lockup latch.
+The reset synchronizers stay off the chains, and no chain ends on a
+synchronizer's first stage.
