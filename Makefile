@@ -11,7 +11,7 @@ include tools/synth.mk
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: all gen test-model bench bench-lanes8 bench-four-state function-signoff early ci ci-flow signoff
+.PHONY: all gen test-model bench bench-lanes8 bench-four-state function-signoff early ci signoff check-final
 
 all: synth place report picture check
 
@@ -46,6 +46,20 @@ early: place
 # Continuous integration
 ci: test-model function-signoff bench-lanes8 synth equiv place report check early
 
-# Whole sign-off run
+# Whole sign-off run and the project's own checks on the routed design
 signoff: all
-	$(SIGNOFF) run signoff/lastovo.toml -j $(SIGNOFF_CORES)
+	status=0; \
+	$(SIGNOFF) run signoff/lastovo.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	exit $$status
+
+# Floorplan, scan, slice and Vt checks on the routed design
+check-final: $(FLOW_BUILD)/final/done
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/final/lastovo.def \
+	  --floorplan-def $(FLOW_BUILD)/floorplan/lastovo.def --config flow/config.mk \
+	  --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+	$(PYTHON) scripts/check_slices.py --def $(FLOW_BUILD)/final/lastovo.def \
+	  --sites $(FLOW_BUILD)/slices/sites.csv --platform $(PLATFORM_DIR)
+	$(PYTHON) scripts/check_vt.py --def $(FLOW_BUILD)/final/lastovo.def

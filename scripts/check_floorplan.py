@@ -46,7 +46,8 @@ def overlaps(a, b):
 
 def utilization(design, masters):
     core = core_box(design)
-    area = sum(masters[c.master].width * masters[c.master].height for c in design.components.values())
+    area = sum(masters[c.master].width * masters[c.master].height for c in design.components.values()
+               if not c.master.startswith(("FILLER", "DECAP")))
     return 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
@@ -298,7 +299,7 @@ def main():
     planned = utilization(floorplan, masters)
     check.item("utilization:floorplan", abs(planned - target) <= 0.5,
                f"{planned:.2f}% of the core with scan flops, taps and macros, target {target:.0f}%")
-    print(f"INFO utilization:placed: {utilization(design, masters):.2f}% after placement and repair")
+    print(f"INFO utilization:placed: {utilization(design, masters):.2f}% after placement and repair, fill left out")
     unplaced = [name for name, c in design.components.items() if c.status not in ("PLACED", "FIXED", "COVER")]
     check.item("placement:placed", not unplaced, f"{len(unplaced)} unplaced instances")
 
