@@ -92,15 +92,17 @@ result where a run has been made, and says "not yet run" otherwise.
        valid bit qualifies.
      - gate-level simulation from random and all-ones starts (sign-off
        gatesim) and the four-state simulation showing no control output
-       unknown after reset. Not yet run.
+       unknown after reset. Run r06: gatesim passed 24 of 24 runs on the
+       synthesized and the routed netlist, and ``make reset-x`` found no
+       unknown control output.
    * - R7
      - ``reg_rdata`` launched by ``clk`` and budgeted on ``reg_clk``: a launch at
        3.0 ns against a capture at 4.0 ns leaves 1.0 - 1.8 - 0.12 = -0.92 ns.
      - medium
      - Read data is loaded into a ``reg_clk`` register on the synchronized
        completion, and ``reg_ack`` rises one cycle later.
-     - sign-off timing of the ``reg_rdata`` outputs in mode ``func``. Not yet
-       run.
+     - sign-off timing of the ``reg_rdata`` outputs in mode ``func``. Run
+       r06: slack passed 42 of 42 items, port budgets included.
    * - R8
      - Hold at the macro inputs at FF: 2,644 input pins each need 55 ps
        (derated) plus 8 ps of uncertainty against a 33 ps launch, so each is 25
@@ -123,7 +125,8 @@ result where a run has been made, and says "not yet run" otherwise.
        RTL freeze from the scan-swapped netlist.
      - the floorplan check script on the final placement. At placement (run
        r03) the outline from the scan-swapped netlist is 324.54 x 162.27 um
-       at 52.07%, and the check passes. The final placement is not yet made.
+       at 52.07%, and the check passes. At RTL freeze (run r06) it is
+       325.62 x 162.81 um at 52.00%, and 53.3% after routing.
    * - R10
      - At 8 lanes the summary address "block row * 4 + residue / 2" maps block
        row 0, residue 8 and block row 1, residue 0 to the same word.

@@ -49,3 +49,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0 after repair
      - 0 router violations (deck not run)
      - 8,852 (54,893 cells)
+   * - `r06 <r06_first_signoff.rst>`_
+     - whole sign-off run (SIGNOFF PASS)
+     - +111.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 8,946 (53,779 cells)

@@ -9,48 +9,58 @@ checks to stop at zero or give up when the count stops falling. The block
 `lastovo` is hardened flat on ASAP7 at 1.0 GHz, with ten SRAM macros and its
 datapath registers placed in 16 lane slices.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The design is **not signed off**. It has been taken through detailed placement
-at full size. The clock tree, routing and a whole sign-off run have not been
-made yet.
+The design is **not signed off**. A whole run of the sign-off command on the
+routed design of the frozen RTL gave `SIGNOFF PASS` ([r06](runs/r06_first_signoff.rst)),
+but one of the project's own checks still fails on the routed layout: the
+scan-enable tree has a net with 59 loads against the floorplan check's bound of
+32. It stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps uncertainty | met after detailed placement, WNS +0.2 ps, TNS 0 (ideal clocks) | [r03](runs/r03_stream_reset.rst) |
-| Hold | met at FF, 8 ps uncertainty | not yet measured (needs the clock tree) | |
-| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload` |
-| Size | about 50,000 cells, at most 100,000 | 46,016 cells after synthesis | [r01](runs/r01_first_synthesis.rst) |
-| Outline | 2:1, long edge south, 52% utilization | 324.54 x 162.27 um die, 52.07% at the floorplan | [r03](runs/r03_stream_reset.rst) |
-| Slices | every slice register in its slice, within 2 um of its site | 12,160 registers, all on their site | [r03](runs/r03_stream_reset.rst) |
-| SLVT share | at most 32% of cells | 0.9% after placement | [r02](runs/r02_first_placement.rst) |
-| Scan | eight chains | 8 chains of 1,729 to 1,730 flops, one lockup latch | [r03](runs/r03_stream_reset.rst) |
-| Layers | signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
-| Static IR drop | at most 2% per rail | not yet run | |
-| Sign-off | SIGNOFF PASS | not yet run; the early run passes its checks (PARTIAL) | `make early` |
+| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +111.2 ps, TNS 0 | [r06](runs/r06_first_signoff.rst) |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +8.2 ps | [r06](runs/r06_first_signoff.rst) |
+| Scan shift at 200 MHz | met | setup WNS +320.3 ps at SS | [r06](runs/r06_first_signoff.rst) |
+| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r06](runs/r06_first_signoff.rst) |
+| Size | about 50,000 cells, at most 100,000 | 47,325 cells after synthesis, 53,779 routed (taps, fill and macros left out) | [r06](runs/r06_first_signoff.rst) |
+| Outline | 2:1, long edge south, 52% utilization | die 325.62 x 162.81 um (53,014 um2), 52.00% at the floorplan | [r06](runs/r06_first_signoff.rst) |
+| Slices | every slice register in its slice, within 2 um of its site | 12,160 registers, all on their site after routing | [r06](runs/r06_first_signoff.rst) |
+| SLVT share | at most 32% of cells | 1.6% | [r06](runs/r06_first_signoff.rst) |
+| Scan | eight chains | 8 chains of 1,729 to 1,730 flops, one lockup latch; all shift in simulation | [r06](runs/r06_first_signoff.rst) |
+| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r06](runs/r06_first_signoff.rst) |
+| Static IR drop | at most 2% per rail | 0.39% (estimate: typical-only macro views) | [r06](runs/r06_first_signoff.rst) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`; one own check open | [r06](runs/r06_first_signoff.rst) |
 
-The figures of this table were made at the commit that last changed it; the
-run records in `runs/` give the details.
+The figures of this table name the run that made them; the run records in
+`runs/` give the details.
 
 ## What is closed and what is open
+
+The RTL is frozen at commit 5001e5b. The figures above were made on it, with
+the flow and checks of commit 10036ae.
 
 Closed: the specification (`doc/plan.rst`), the interface description
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
 generated code, schedule and reference model, the RTL at full size at 16 and 8
-lanes, the testbench (12 runs, passing in both simulators and at both lane
-counts), the constraints of both modes, synthesis with an equivalence proof,
-and the layout through detailed placement with scan chains and slices.
+lanes, the testbench (12 runs in both simulators and at both lane counts, 100%
+line and branch coverage, mutant bars met), the constraints of both modes,
+synthesis with an equivalence proof, and the layout from floorplan to a
+routed, filled GDS that passes the sign-off command.
 
 Open:
 
-* Clock tree, routing, GDS and a whole sign-off run.
+* The scan-enable tree of the routed design (`signoff/pending`): timing repair
+  after the clock tree removes some of its buffers.
 * Review row R11: the merge rule that the requirements fix lets a row's
   second minimum only fall, so decoding stalls at noise levels that a min-sum
-  decoder would correct. The workload case therefore runs at low noise.
-* The lane's five-operand sum leaves no margin at placement and is being
-  shortened in the RTL.
+  decoder would correct. The workload case therefore runs at low noise, and
+  the lane's saturation is never reached.
+* Surviving mutant 19 in the lane's prefix adder is not yet answered.
+* Power, IR drop and the timing of macro paths are estimates, because the
+  SRAM macros have typical-only timing views.
 
 ## Building and testing
 
