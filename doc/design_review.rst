@@ -44,7 +44,9 @@ result where a run has been made, and says "not yet run" otherwise.
        sign product. Saturation moves to the next stage.
      - placed timing at SS, with the lane stage's worst path in the run
        record. Run r03: met by +0.2 ps after placement, with the five-operand
-       sum still the worst stage, so its arithmetic is being shortened.
+       sum the worst stage. Its arithmetic was then shortened (carry-save
+       tree and prefix adder), and in run r06 the routed design meets setup
+       by +111.2 ps, with the lanes no longer among the worst paths.
    * - R3
      - A register write to the LLR table or the offset during iteration 3
        changes only later columns, at a point that moves with the synchronizer,

@@ -59,6 +59,8 @@ no longer in the lanes:
     u_sched.iterations[7] -> u_regs.cycle_total[26]                    +114.2 ps
     in_valid (input port) -> u_load.ready                              +124.1 ps
 
+The block is hardened flat as one level, so there is no hierarchy to time
+flat across, and the sign-off command's timing is the block's whole timing.
 The power, IR drop and the timing of paths through the macros rest on the
 macros' typical-only Liberty views and on the stated macro power, so they are
 estimates.
