@@ -60,6 +60,7 @@ proc scan_tree_clusters { sinks size } {
 }
 
 # Drive each cluster from a buffer at its centre, level by level
+set tree_cells {}
 set level 0
 set buffers 0
 while { [llength $sinks] > 1 } {
@@ -86,6 +87,7 @@ while { [llength $sinks] > 1 } {
     [$buffer findITerm A] connect $enable_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend tree_cells $buffer $net
     lappend next_sinks [list [$buffer findITerm A] $x $y]
     incr index
     incr buffers
@@ -95,3 +97,10 @@ while { [llength $sinks] > 1 } {
   incr level
 }
 utl::info FLW 934 "scan_tree: $buffers buffers in $level levels, [llength $sinks] loads left on [$enable_net getName]"
+
+# Keep the tree out of timing repair
+# scan_en is held at 0 in the functional constraints, so repair sees no timing on the
+# tree and would otherwise remove its buffers.
+foreach object $tree_cells {
+  $object setDoNotTouch 1
+}
