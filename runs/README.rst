@@ -57,3 +57,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 8,946 (53,779 cells)
+   * - `r07 <r07_signoff_pass.rst>`_
+     - whole sign-off run (SIGNOFF PASS), own checks pass
+     - +77.7 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 8,957 (53,897 cells)

@@ -11,28 +11,28 @@ datapath registers placed in 16 lane slices.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. A whole run of the sign-off command on the
-routed design of the frozen RTL gave `SIGNOFF PASS` ([r06](runs/r06_first_signoff.rst)),
-but one of the project's own checks still fails on the routed layout: the
-scan-enable tree has a net with 59 loads against the floorplan check's bound of
-32. It stands in `signoff/pending`.
+The design signs off: a whole run of the sign-off command on the routed design
+of the frozen RTL gave `SIGNOFF PASS` ([r07](runs/r07_signoff_pass.rst)), and
+the project's own checks (scan shift, four-state reset, floorplan, pins and
+scan chains, slices, SLVT share) pass on the same layout. `signoff/pending` is
+empty.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +111.2 ps, TNS 0 | [r06](runs/r06_first_signoff.rst) |
-| Hold | met at FF, 8 ps uncertainty | hold WNS +8.2 ps | [r06](runs/r06_first_signoff.rst) |
-| Scan shift at 200 MHz | met | setup WNS +320.3 ps at SS | [r06](runs/r06_first_signoff.rst) |
-| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r06](runs/r06_first_signoff.rst) |
-| Size | about 50,000 cells, at most 100,000 | 47,325 cells after synthesis, 53,779 routed (taps, fill and macros left out) | [r06](runs/r06_first_signoff.rst) |
-| Outline | 2:1, long edge south, 52% utilization | die 325.62 x 162.81 um (53,014 um2), 52.00% at the floorplan | [r06](runs/r06_first_signoff.rst) |
-| Slices | every slice register in its slice, within 2 um of its site | 12,160 registers, all on their site after routing | [r06](runs/r06_first_signoff.rst) |
-| SLVT share | at most 32% of cells | 1.6% | [r06](runs/r06_first_signoff.rst) |
-| Scan | eight chains | 8 chains of 1,729 to 1,730 flops, one lockup latch; all shift in simulation | [r06](runs/r06_first_signoff.rst) |
-| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r06](runs/r06_first_signoff.rst) |
-| Static IR drop | at most 2% per rail | 0.39% (estimate: typical-only macro views) | [r06](runs/r06_first_signoff.rst) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`; one own check open | [r06](runs/r06_first_signoff.rst) |
+| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +77.7 ps, TNS 0 | [r07](runs/r07_signoff_pass.rst) |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +8.6 ps | [r07](runs/r07_signoff_pass.rst) |
+| Scan shift at 200 MHz | met | setup WNS +318.0 ps at SS | [r07](runs/r07_signoff_pass.rst) |
+| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r07](runs/r07_signoff_pass.rst) |
+| Size | about 50,000 cells, at most 100,000 | 47,325 cells after synthesis, 53,897 routed (taps, fill and macros left out) | [r07](runs/r07_signoff_pass.rst) |
+| Outline | 2:1, long edge south, 52% utilization | die 325.62 x 162.81 um (53,014 um2), 52.00% at the floorplan | [r07](runs/r07_signoff_pass.rst) |
+| Slices | every slice register in its slice, within 2 um of its site | 12,160 registers, all on their site after routing | [r07](runs/r07_signoff_pass.rst) |
+| SLVT share | at most 32% of cells | 1.6% | [r07](runs/r07_signoff_pass.rst) |
+| Scan | eight chains | 8 chains of 1,729 to 1,730 flops, one lockup latch; all shift in simulation | [r07](runs/r07_signoff_pass.rst) |
+| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r07](runs/r07_signoff_pass.rst) |
+| Static IR drop | at most 2% per rail | 0.39% (estimate: typical-only macro views) | [r07](runs/r07_signoff_pass.rst) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`, own checks pass | [r07](runs/r07_signoff_pass.rst) |
 
 The figures of this table name the run that made them; the run records in
 `runs/` give the details.
@@ -40,7 +40,7 @@ The figures of this table name the run that made them; the run records in
 ## What is closed and what is open
 
 The RTL is frozen at commit 5001e5b. The figures above were made on it, with
-the flow and checks of commit 10036ae.
+the flow and checks of commit 323ea2d (the scan-enable tree held from repair).
 
 Closed: the specification (`doc/plan.rst`), the interface description
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
@@ -48,12 +48,11 @@ generated code, schedule and reference model, the RTL at full size at 16 and 8
 lanes, the testbench (12 runs in both simulators and at both lane counts, 100%
 line and branch coverage, mutant bars met), the constraints of both modes,
 synthesis with an equivalence proof, and the layout from floorplan to a
-routed, filled GDS that passes the sign-off command.
+routed, filled GDS that passes the sign-off command and the project's own
+checks.
 
 Open:
 
-* The scan-enable tree of the routed design (`signoff/pending`): timing repair
-  after the clock tree removes some of its buffers.
 * Review row R11: the merge rule that the requirements fix lets a row's
   second minimum only fall, so decoding stalls at noise levels that a min-sum
   decoder would correct. The workload case therefore runs at low noise, and
