@@ -11,7 +11,7 @@ include tools/synth.mk
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: all gen test-model bench bench-lanes8 bench-four-state function-signoff early ci signoff check-final
+.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff check-final
 
 all: synth place report picture check
 
@@ -24,6 +24,10 @@ gen:
 # Model, generators and gap rule
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Frame error rate of the model against full min-sum, outside CI
+frame-errors:
+	$(PYTHON) scripts/frame_errors.py --jobs 8
 
 # Testbench in both simulators and at both lane counts
 bench:

@@ -5,7 +5,9 @@ The architecture was reviewed before design work by engineers who had no part
 in it and worked from the requirements and the plan alone. Each row gives the
 failing case that was shown, its severity, the fix that the specification
 carries, and the test or run that covers it. The last column states the
-result where a run has been made, and says "not yet run" otherwise.
+result where a run has been made, and says "not yet run" otherwise. Row R12
+was found in a second reading of the plan and the requirements, made after
+the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -137,20 +139,35 @@ result where a run has been made, and says "not yet run" otherwise.
      - a testbench build and run at ``LANES = 8``. All 12 runs pass, and an
        iteration takes 2,109 cycles.
    * - R11
-     - Found with the reference model after the review. The merge keeps
-       ``min2`` when it replaces the edge's own entry, and no other case can
-       raise it, so a row's ``min2`` never rises during a decode. Once two weak
-       messages have met in a row, that row sends weak messages until the end.
-       On 16 codewords with the reset registers, every codeword converges at a
-       noise standard deviation of 0.36 (in 1 or 2 iterations), while at 0.375
-       three of them give up with 4 unsatisfied checks, and above 0.40 nearly
-       all fail.
+     - Found with the reference model after the review. The merge kept
+       ``min2`` when it replaced the edge's own entry, and no other case could
+       raise it, so a row's ``min2`` never rose during a decode. Once two weak
+       messages had met in a row, that row sent weak messages until the end.
      - high
-     - None in this revision, because the customer's requirements fix the
-       merge as a fold into the row's sorted pair that replaces the own entry
-       when it holds the minimum. Keeping the previous iteration's complete
-       summary for the messages beside the summary being built would remove
-       the decay. At 8 lanes both fit one 256-bit macro word. That change
-       alters the architecture and needs its own review.
-     - the workload case (noise 0.36, all converge) and the limits case (a
-       codeword that never converges). Open.
+     - The merge rule of row R12, which restarts the pair when the named edge
+       returns.
+     - ``make frame-errors`` (64 codewords per noise level). With the old rule
+       8 of 64 codewords failed at a noise standard deviation of 0.38 and all
+       at 0.42. With the rule of R12, none fail up to 0.42. Closed.
+   * - R12
+     - Found in a second reading of the plan. A row holds ``min = 2`` from edge
+       A and ``min2 = 3`` from edge B, with ``idx = A``. A returns with 7, so the
+       sorted pair is (3, 7) with B as the new holder of the minimum, but B's
+       ordinal was never stored. Marking the holder unknown lets no edge replace
+       the 3 when B rises, and leaving the pair unsorted sends 7 to every other
+       edge.
+     - high
+     - The spare bit of each summary slot becomes ``sec``: ``idx`` then names the
+       holder of ``min2`` and the holder of ``min`` is unknown. The pair restarts
+       whenever the named edge returns, so no entry of unknown holder outlives
+       one visit of the named edge, and ties take the first rule (Architecture,
+       Column update). The pair stays sorted, and the edge's own entry is still
+       replaced when it holds the minimum, as the requirements fix. The model,
+       the bench's decoder and the merge unit follow the rule.
+     - directed merge cases and the decode at 0.39 in ``tests/test_model.py``
+       (pass, and the decode test fails on the old rule), and every bench run
+       on the regenerated cases. ``make frame-errors`` against offset min-sum
+       with every edge's message kept: no frame error in 64 codewords up to a
+       noise of 0.42 for both, 3 of 64 at 0.44 against none, and 59 of 64 at
+       0.46 against 8. The remaining gap of about 0.02 in noise is the cost of
+       a 16-bit summary. Open as a known limit.

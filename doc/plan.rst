@@ -58,16 +58,16 @@ Row summary
 
 Each check keeps a 16-bit summary:
 
-===== ======== =====================================================
+===== ======== ===============================================================================
 Bits  Field    Meaning
-===== ======== =====================================================
+===== ======== ===============================================================================
 3:0   ``min``  smallest variable-message magnitude of the row
 7:4   ``min2`` second smallest
-12:8  ``idx``  ordinal of the block column that holds ``min``
+12:8  ``idx``  ordinal of the block column that holds ``min``, or ``min2`` when ``sec`` is 1
 13    ``sgn``  XOR of the signs of the row's 32 variable messages
 14    ``par``  XOR of the hard decisions of the row's 32 variables
-15    spare    written 0, never read
-===== ======== =====================================================
+15    ``sec``  ``idx`` names the holder of ``min2``, and the holder of ``min`` is unknown
+===== ======== ===============================================================================
 
 Each variable also keeps four edge signs (the sign of its last message to
 each group) and its hard decision.
@@ -79,27 +79,44 @@ A block column is processed variable by variable. For variable ``j`` with LLR
 ``λ`` and each group ``g`` with summary ``E`` of its check and own ordinal
 ``o``:
 
-#. Check message: ``m = (E.idx == o) ? E.min2 : E.min``, magnitude
-   ``max(0, m - offset)``, negative when ``E.sgn XOR edge_sign[g]`` is 1.
+#. Check message: ``m = (E.idx == o and E.sec == 0) ? E.min2 : E.min``,
+   magnitude ``max(0, m - offset)``, negative when ``E.sgn XOR edge_sign[g]``
+   is 1.
 #. Total: ``T = λ + R0 + R1 + R2 + R3`` in 8 bits, then saturated to
    -64 to 63. The new hard decision is ``T < 0``.
 #. Variable message to group ``g``: ``Q = T - R_g``, sign ``Q < 0``,
    magnitude ``min(|Q|, 15)``.
-#. Merge, with ``x`` the new magnitude:
+#. Merge, with ``x`` the new magnitude, in this order of precedence:
 
-   * if ``E.idx == o``: ``min' = min(x, E.min2)``, ``min2' = E.min2``, ``idx' = o``;
-   * else if ``x < E.min``: ``min' = x``, ``min2' = E.min``, ``idx' = o``;
-   * else if ``x < E.min2``: ``min2' = x``;
-   * else the pair is unchanged.
+   * ``E.idx == o`` and ``E.sec == 0`` (the edge holds ``min``): if
+     ``x <= E.min2``, the pair restarts as ``(x, 15)``, ``idx' = o``,
+     ``sec' = 0``; otherwise it becomes ``(E.min2, x)``, ``idx' = o``,
+     ``sec' = 1``;
+   * ``E.idx == o`` and ``E.sec == 1`` (the edge holds ``min2``): the pair
+     restarts as ``(x, 15)``, ``idx' = o``, ``sec' = 0``;
+   * ``x < E.min``: the pair becomes ``(x, E.min)``, ``idx' = o``, ``sec' = 0``;
+   * ``x < E.min2``: ``min2' = x``, and ``idx' = o`` when ``E.sec == 1``;
+   * otherwise the pair is unchanged.
 
    ``sgn' = E.sgn XOR old_edge_sign XOR new_sign`` and
    ``par' = E.par XOR old_hd XOR new_hd``.
 
 #. The new edge signs and hard decision replace the old ones.
 
-The first rule replaces the edge's own entry when it holds the minimum. The
-row's true second minimum is not known then, so ``min2`` stays, which can only
-understate the magnitudes that other edges receive.
+A row's pair keeps the ordinal of one entry only, so an entry whose holder is
+unknown can go stale: its holder returns with a larger message unseen. The
+rule therefore restarts the pair whenever the named edge returns. Every other
+edge of the row returns once between two visits of the named edge, so when it
+reads ``min2`` again, ``min2`` holds the smallest message of all the others.
+The other edges read ``min``, which the dropped ``min2`` was not below. When
+the holder of ``min`` returns with a message above ``min2``, the new minimum's
+holder is unknown, so ``sec`` marks that ``idx`` now follows the holder of
+``min2``, and the pair restarts when that edge returns. Keeping an entry of
+unknown holder from one visit of the named edge to the next, as a plain sorted
+pair does, leaves ``min`` and ``min2`` unable to rise and stalls decoding.
+Ties take the first matching rule. The frame error rate of this rule against
+offset min-sum with every edge's message kept is given in the design review
+(row R12).
 
 Within a block column each check of a group is met exactly once, so the order
 of variables inside a column does not change the result. Across columns the
@@ -113,7 +130,7 @@ During load, every block column is processed once in order 0 to 127 in
 initialization mode: the check messages are forced to 0 (so ``T = λ``), the old
 edge signs and old hard decision count as 0, and a summary whose block column
 has ordinal 0 in that row starts empty (``min = min2 = 15``, ``idx = 0``,
-``sgn = par = 0``) instead of being read. After load every summary, edge sign
+``sgn = par = sec = 0``) instead of being read. After load every summary, edge sign
 and hard decision is complete.
 
 Decoding phases

@@ -225,6 +225,25 @@ class Result:
         return self.hard[:PAYLOAD_BITS]
 
 
+# Merge
+
+def merge_pair(low, second, index, sec, own, magnitude):
+    low, second, index, sec, magnitude = np.broadcast_arrays(low, second, index, sec, magnitude)
+    named = index == own
+    holds_min = named & ~sec
+    holds_min2 = named & sec
+    above_min2 = magnitude > second
+    below_min = magnitude < low
+    below_min2 = magnitude < second
+    new_low = np.select([holds_min & ~above_min2, holds_min, holds_min2, below_min],
+                        [magnitude, second, magnitude, magnitude], low)
+    new_second = np.select([holds_min & ~above_min2, holds_min, holds_min2, below_min, below_min2],
+                           [MAGNITUDE_MAX, magnitude, MAGNITUDE_MAX, low, magnitude], second)
+    new_index = np.where(named | below_min | (below_min2 & sec), own, index)
+    new_sec = np.select([holds_min, holds_min2, below_min], [above_min2, False, False], sec)
+    return new_low, new_second, new_index, new_sec
+
+
 # Decoder
 
 class Decoder:
@@ -246,6 +265,7 @@ class Decoder:
         self.summary_idx = np.zeros(CHECKS, dtype=np.int16)
         self.summary_sgn = np.zeros(CHECKS, dtype=bool)
         self.summary_par = np.zeros(CHECKS, dtype=bool)
+        self.summary_sec = np.zeros(CHECKS, dtype=bool)
         self.edge_sign = np.zeros((BLOCK_COLUMNS, GROUPS, CIRCULANT), dtype=bool)
         self.hard = np.zeros((BLOCK_COLUMNS, CIRCULANT), dtype=bool)
 
@@ -257,6 +277,7 @@ class Decoder:
         entry_idx = self.summary_idx[check]
         entry_sgn = self.summary_sgn[check]
         entry_par = self.summary_par[check]
+        entry_sec = self.summary_sec[check]
 
         # Rebuild check messages and the total
         if init:
@@ -266,6 +287,7 @@ class Decoder:
             entry_idx = np.where(fresh, np.int16(0), entry_idx)
             entry_sgn = entry_sgn & ~fresh
             entry_par = entry_par & ~fresh
+            entry_sec = entry_sec & ~fresh
             old_sign = False
             old_hard = False
             total = self.llr[b]
@@ -273,7 +295,8 @@ class Decoder:
         else:
             old_sign = self.edge_sign[b]
             old_hard = self.hard[b]
-            magnitude = np.maximum(np.where(entry_idx == own, entry_min2, entry_min) - self.offset, 0)
+            holds_min = (entry_idx == own) & ~entry_sec
+            magnitude = np.maximum(np.where(holds_min, entry_min2, entry_min) - self.offset, 0)
             message = np.where(entry_sgn ^ old_sign, -magnitude, magnitude)
             total = np.maximum(np.minimum(self.llr[b] + message.sum(axis=0, dtype=np.int16), TOTAL_MAX),
                                TOTAL_MIN)
@@ -285,14 +308,8 @@ class Decoder:
         new_magnitude = np.minimum(np.abs(variable), MAGNITUDE_MAX)
 
         # Merge into the summaries
-        is_own = entry_idx == own
-        below_min = new_magnitude < entry_min
-        self.summary_min[check] = np.where(is_own, np.minimum(new_magnitude, entry_min2),
-                                           np.minimum(new_magnitude, entry_min))
-        self.summary_min2[check] = np.where(is_own, entry_min2,
-                                            np.where(below_min, entry_min,
-                                                     np.minimum(new_magnitude, entry_min2)))
-        self.summary_idx[check] = np.where(is_own | below_min, own, entry_idx)
+        (self.summary_min[check], self.summary_min2[check], self.summary_idx[check],
+         self.summary_sec[check]) = merge_pair(entry_min, entry_min2, entry_idx, entry_sec, own, new_magnitude)
         self.summary_sgn[check] = entry_sgn ^ old_sign ^ new_sign
         self.summary_par[check] = entry_par ^ old_hard ^ new_hard
 

@@ -191,14 +191,14 @@ module lastovo_datapath #(
 
     // Merge each slot
     for (genvar k = 0; k < LANES; k++) begin : g_slot
-      logic [14:0] merged;
+      logic [15:0] merged;
 
       merge u_merge (
         .clk        (group_clk),
         .odd_c1     (odd_c[1]),
         .fresh_c1   (fresh_c1),
-        .even_word  (even_read[16 * k +: 15]),
-        .odd_word   (odd_read[16 * k +: 15]),
+        .even_word  (even_read[16 * k +: 16]),
+        .odd_word   (odd_read[16 * k +: 16]),
         .init_c2    (init_c[2]),
         .ordinal_c2 (ordinal_c[2]),
         .offset     (cfg_offset),
@@ -210,7 +210,7 @@ module lastovo_datapath #(
         .par_fall   (par_fall[g][k])
       );
 
-      assign write_word[16 * k +: 16] = {1'b0, merged};
+      assign write_word[16 * k +: 16] = merged;
     end
 
     // Rotate row order to lane order and back

@@ -18,8 +18,8 @@ import lastovo_model as model  # noqa: E402
 # Noise levels (standard deviation against symbols +1 and -1)
 CLEAN = 0.0
 MODERATE = 0.35
-WORKLOAD = 0.36
-STUCK = 0.42
+WORKLOAD = 0.40
+STUCK = 0.48
 HEAVY = 0.6
 
 

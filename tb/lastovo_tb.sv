@@ -172,6 +172,7 @@ module lastovo_tb;
   int model_min [CHECKS];
   int model_min2 [CHECKS];
   int model_idx [CHECKS];
+  bit model_sec [CHECKS];
   bit model_sgn [CHECKS];
   bit model_par [CHECKS];
 
@@ -582,12 +583,16 @@ module lastovo_tb;
             model_min[check[g]] = 15;
             model_min2[check[g]] = 15;
             model_idx[check[g]] = 0;
+            model_sec[check[g]] = 1'b0;
             model_sgn[check[g]] = 1'b0;
             model_par[check[g]] = 1'b0;
           end
           message[g] = 0;
         end else begin
-          m = model_idx[check[g]] == own[g] ? model_min2[check[g]] : model_min[check[g]];
+          if (model_idx[check[g]] == own[g] && !model_sec[check[g]])
+            m = model_min2[check[g]];
+          else
+            m = model_min[check[g]];
           m = m > offset ? m - offset : 0;
           message[g] = (model_sgn[check[g]] ^ model_edge[v][g]) ? -m : m;
         end
@@ -614,17 +619,28 @@ module lastovo_tb;
         if (x > 15)
           x = 15;
         old_sign = init ? 1'b0 : model_edge[v][g];
-        if (model_idx[c] == own[g]) begin
-          if (x < model_min2[c])
-            model_min[c] = x;
-          else
+        if (model_idx[c] == own[g] && !model_sec[c]) begin
+          if (x > model_min2[c]) begin
             model_min[c] = model_min2[c];
+            model_min2[c] = x;
+            model_sec[c] = 1'b1;
+          end else begin
+            model_min[c] = x;
+            model_min2[c] = 15;
+          end
+        end else if (model_idx[c] == own[g]) begin
+          model_min[c] = x;
+          model_min2[c] = 15;
+          model_sec[c] = 1'b0;
         end else if (x < model_min[c]) begin
           model_min2[c] = model_min[c];
           model_min[c] = x;
           model_idx[c] = own[g];
+          model_sec[c] = 1'b0;
         end else if (x < model_min2[c]) begin
           model_min2[c] = x;
+          if (model_sec[c])
+            model_idx[c] = own[g];
         end
         model_sgn[c] ^= old_sign ^ new_sign;
         model_par[c] ^= old_hard ^ new_hard;

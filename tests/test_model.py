@@ -105,7 +105,7 @@ def test_noiseless_codeword_converges_at_iteration_zero(code, decoder):
 def scalar_decode(code, order, codes, llr_table, offset, iterations):
     # Follow the column update one variable and one group at a time
     llr = model.llr_values(llr_table).tolist()
-    summary = [[0, 0, 0, 0, 0] for _ in range(model.CHECKS)]
+    summary = [[0, 0, 0, 0, 0, 0] for _ in range(model.CHECKS)]
     sign = [[0] * model.GROUPS for _ in range(model.VARIABLES)]
     hard = [0] * model.VARIABLES
 
@@ -116,29 +116,33 @@ def scalar_decode(code, order, codes, llr_table, offset, iterations):
             for g in range(model.GROUPS):
                 c = check_index(code, b, g, j)
                 own = int(code.ordinal[b, g])
-                entries.append((c, own, [15, 15, 0, 0, 0] if init and own == 0 else list(summary[c])))
+                entries.append((c, own, [15, 15, 0, 0, 0, 0] if init and own == 0 else list(summary[c])))
             messages = []
-            for g, (c, own, (low, second, index, parity_sign, _)) in enumerate(entries):
+            for g, (c, own, (low, second, index, parity_sign, _, sec)) in enumerate(entries):
                 if init:
                     messages.append(0)
                     continue
-                magnitude = max(0, (second if index == own else low) - offset)
+                magnitude = max(0, (second if index == own and not sec else low) - offset)
                 messages.append(-magnitude if parity_sign ^ sign[v][g] else magnitude)
             total = max(-64, min(63, llr[codes[v]] + sum(messages)))
             new_hard = int(total < 0)
             old_hard = 0 if init else hard[v]
-            for g, (c, own, (low, second, index, parity_sign, parity)) in enumerate(entries):
+            for g, (c, own, (low, second, index, parity_sign, parity, sec)) in enumerate(entries):
                 q = total - messages[g]
                 new_sign = int(q < 0)
                 x = min(abs(q), 15)
                 old_sign = 0 if init else sign[v][g]
-                if index == own:
-                    low = min(x, second)
+                if index == own and not sec:
+                    low, second, sec = (second, x, 1) if x > second else (x, 15, 0)
+                elif index == own:
+                    low, second, sec = x, 15, 0
                 elif x < low:
-                    low, second, index = x, low, own
+                    low, second, index, sec = x, low, own, 0
                 elif x < second:
                     second = x
-                summary[c] = [low, second, index, parity_sign ^ old_sign ^ new_sign, parity ^ old_hard ^ new_hard]
+                    index = own if sec else index
+                summary[c] = [low, second, index, parity_sign ^ old_sign ^ new_sign, parity ^ old_hard ^ new_hard,
+                              sec]
                 sign[v][g] = new_sign
             hard[v] = new_hard
 
@@ -166,9 +170,68 @@ def test_model_matches_scalar_reference(code, decoder, llr_table, offset):
     assert np.array_equal(summary[:, 2], decoder.summary_idx)
     assert np.array_equal(summary[:, 3], decoder.summary_sgn)
     assert np.array_equal(summary[:, 4], decoder.summary_par)
+    assert np.array_equal(summary[:, 5], decoder.summary_sec)
     assert np.array_equal(np.array(sign).reshape(model.BLOCK_COLUMNS, model.CIRCULANT, model.GROUPS)
                           .transpose(0, 2, 1), decoder.edge_sign)
     assert np.array_equal(np.array(hard, dtype=np.uint8), result.hard)
+
+
+# Merge rule
+
+MERGE_CASES = [
+    # (min, min2, idx, sec), edge, magnitude -> (min, min2, idx, sec)
+    ((2, 3, 5, 0), 5, 7, (3, 7, 5, 1)),
+    ((2, 3, 5, 0), 5, 3, (3, 15, 5, 0)),
+    ((2, 3, 5, 0), 5, 1, (1, 15, 5, 0)),
+    ((3, 7, 5, 1), 5, 9, (9, 15, 5, 0)),
+    ((3, 7, 5, 1), 5, 0, (0, 15, 5, 0)),
+    ((3, 7, 5, 1), 6, 4, (3, 4, 6, 1)),
+    ((3, 7, 5, 1), 6, 3, (3, 3, 6, 1)),
+    ((3, 7, 5, 1), 6, 2, (2, 3, 6, 0)),
+    ((3, 7, 5, 1), 6, 7, (3, 7, 5, 1)),
+    ((2, 3, 5, 0), 6, 2, (2, 2, 5, 0)),
+    ((2, 3, 5, 0), 6, 1, (1, 2, 6, 0)),
+    ((2, 3, 5, 0), 6, 9, (2, 3, 5, 0)),
+]
+
+
+@pytest.mark.parametrize("entry, edge, magnitude, expected", MERGE_CASES)
+def test_merge_rule(entry, edge, magnitude, expected):
+    low, second, index, sec = entry
+    merged = model.merge_pair(low, second, index, bool(sec), edge, magnitude)
+    assert tuple(int(value) for value in merged) == expected
+
+
+def test_promoted_minimum_can_rise():
+    # Edge 5 holds min 2 and edge 6 holds min2 3. Edge 5 returns with 7, so 3 becomes the
+    # minimum of an unknown edge. Edge 6 then returns with 12, which leaves the 3 stale until
+    # edge 5, named beside it, returns with 9 and the pair restarts.
+    state = (2, 3, 5, False)
+    for edge, magnitude in [(5, 7), (6, 12), (5, 9), (6, 12)]:
+        state = tuple(value.item() for value in model.merge_pair(*state, edge, magnitude))
+    assert state == (9, 12, 5, False)
+
+
+def test_second_minimum_can_rise():
+    # Edge 6 holds min2 3 and returns with 12 unseen. The return of edge 5, which holds min,
+    # drops the stale 3, and edge 6's next return brings in its 12.
+    state = (2, 3, 5, False)
+    for edge, magnitude in [(6, 12), (5, 2), (6, 12)]:
+        state = tuple(value.item() for value in model.merge_pair(*state, edge, magnitude))
+    assert state == (2, 12, 5, False)
+
+
+def test_decodes_where_the_stalling_rule_failed(code, decoder):
+    # A rule whose min2 never rises leaves 4 of these 12 codewords uncorrected.
+    rng = np.random.default_rng(104)
+    failures = 0
+    for _ in range(12):
+        payload = rng.integers(0, 2, model.PAYLOAD_BITS, dtype=np.uint8)
+        word = code.encode(payload)
+        result = decoder.decode(model.quantize(model.transmit(word, 0.39, rng)))
+        failures += int(not result.converged or not np.array_equal(result.payload, payload))
+    print(f"uncorrected at sigma 0.39: {failures} of 12")
+    assert failures == 0
 
 
 # Gap rule
