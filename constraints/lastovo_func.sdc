@@ -73,19 +73,18 @@ set_input_delay {*}$register_port -min 0 [get_ports {reg_req reg_we reg_addr[*] 
 set_output_delay {*}$register_port -max 1800 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Core reset: asserted asynchronously into u_rst_sync, and into u_stream_rst_sync, which forces
-# in_ready and out_valid low.
-# The input delay only marks the pin as constrained. One clk period from the pin bounds it, and
-# it has no hold check.
+# Core reset into the first stage of u_rst_sync, which samples it at any phase
+# The input delay only marks the pin as constrained. The wire to the first stage is bounded to one
+# clk period, and it has no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync.first_stage*/D]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rst_sync.first_stage*/D]
 
-# Register-port reset: asserted asynchronously into u_reg_rst_sync and onto reg_ack and reg_rdata.
-# One reg_clk period from the pin bounds it, and it has no hold check.
+# Register-port reset into the first stage of u_reg_rst_sync, which samples it at any phase
+# The wire to the first stage is bounded to one reg_clk period, and it has no hold check.
 set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_pins u_reg_rst_sync.first_stage*/D]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_pins u_reg_rst_sync.first_stage*/D]
 
 # Request into clk: the first synchronizer stage samples reg_clk data at any phase, so only the
 # wire is bounded, to one clk period, and hold is not checked

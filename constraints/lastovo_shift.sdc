@@ -61,19 +61,19 @@ set_input_delay {*}$register_port -min 0 [get_ports {reg_req reg_we reg_addr[*] 
 set_output_delay {*}$register_port -max 2000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Core reset: asserted asynchronously into u_rst_sync, and into u_stream_rst_sync, which forces
-# in_ready and out_valid low.
-# The input delay only marks the pin as constrained. The functional bound of 1000 ps from the
-# pin holds here too, and there is no hold check.
+# Core reset into the first stage of u_rst_sync, which samples it at any phase in functional mode
+# The input delay only marks the pin as constrained. The functional bound of 1000 ps on the wire
+# to the first stage is kept, and there is no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync.first_stage*/D]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rst_sync.first_stage*/D]
 
-# Register-port reset: asserted asynchronously into u_reg_rst_sync and onto reg_ack and reg_rdata.
-# The functional bound of 4000 ps from the pin holds here too, and there is no hold check.
+# Register-port reset into the first stage of u_reg_rst_sync, which samples it at any phase in
+# functional mode
+# The functional bound of 4000 ps on the wire to the first stage is kept, and there is no hold check.
 set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_pins u_reg_rst_sync.first_stage*/D]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_pins u_reg_rst_sync.first_stage*/D]
 
 # Request into clk: the first synchronizer stage samples reg_clk data at any phase in functional
 # mode, so the functional bound of 1000 ps on the wire is kept and hold is not checked

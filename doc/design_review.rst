@@ -5,9 +5,9 @@ The architecture was reviewed before design work by engineers who had no part
 in it and worked from the requirements and the plan alone. Each row gives the
 failing case that was shown, its severity, the fix that the specification
 carries, and the test or run that covers it. The last column states the
-result where a run has been made, and says "not yet run" otherwise. Row R12
-was found in a second reading of the plan and the requirements, made after
-the RTL was written.
+result where a run has been made, and says "not yet run" otherwise. Rows R12
+and R13 were found in a second reading of the plan and the requirements, made
+after the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +68,11 @@ the RTL was written.
        ``out_valid``. After a core reset mid-load, the rest of the codeword was
        framed as a new one.
      - medium
-     - ``in_ready`` and ``out_valid`` are forced low by the asynchronously
-       asserted output of the core reset synchronizer. After a core reset the
-       next beat accepted is beat 0. ``in_last`` lets the loader detect a
-       codeword that was cut short, and the status reports it.
+     - ``in_ready`` and ``out_valid`` are masked by the core reset
+       synchronizer before the logic resets, by registers since the fix of row
+       R13. After a core reset the next beat accepted is beat 0. ``in_last``
+       lets the loader detect a codeword that was cut short, and the status
+       reports it.
      - runs ``test=core_reset`` (mid-load, mid-decode, mid-unload),
        ``test=first_cycle`` and ``test=frame``. All pass.
    * - R5
@@ -171,3 +172,24 @@ the RTL was written.
        noise of 0.42 for both, 3 of 64 at 0.44 against none, and 59 of 64 at
        0.46 against 8. The remaining gap of about 0.02 in noise is the cost of
        a 16-bit summary. Open as a known limit.
+   * - R13
+     - Found in a second reading of the plan. ``rst_n`` falls 300 ps before a
+       ``clk`` edge while ``in_valid`` and ``in_ready`` are high. The
+       asynchronously asserted synchronizer output forced ``in_ready`` low
+       inside the buffer manager's 450 ps setup window, so the manager could
+       count a beat that the decoder, reset on that edge, lost, or its control
+       registers could go metastable. ``out_valid``, ``reg_ack`` and the
+       clock-gate enable had the same fault. Timing analysis does not time the
+       arrival of ``rst_n``, and zero-delay simulation passed.
+     - high
+     - Both resets are synchronized for assertion as well as release. The
+       synchronizer's second stage and a hold register mask the handshakes, and
+       a third register resets the logic one cycle later, so every handshake
+       output and the gate enable come from registers (Architecture, Clocks
+       and resets).
+     - bench checks that every output changes only at a rising edge of its own
+       clock, with each reset asserted at many phases, also 300 ps before an
+       edge that takes a beat (runs ``test=core_reset``, ``test=port_reset``,
+       ``test=first_cycle``). On the earlier RTL they fail ("in_ready changed
+       0.700 ns after the last rising clk edge, rst_n 0"); on the fixed RTL
+       all 12 runs pass.

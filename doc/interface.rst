@@ -12,9 +12,9 @@ Ports
 Port                 Width Dir   Function
 ==================== ===== ===== ================================================================
 ``clk``              1     in    core clock, 1.0 GHz
-``rst_n``            1     in    core reset, active low, asynchronous assertion
+``rst_n``            1     in    core reset, active low, synchronized to ``clk``
 ``reg_clk``          1     in    register-port clock, 250 MHz, asynchronous to ``clk``
-``reg_rst_n``        1     in    register-port reset, active low, asynchronous assertion
+``reg_rst_n``        1     in    register-port reset, active low, synchronized to ``reg_clk``
 ``in_data``          96    in    32 read-level codes, code ``i`` in bits ``3i+2`` to ``3i``
 ``in_last``          1     in    last beat of a codeword
 ``in_valid``         1     in    input beat valid
@@ -123,21 +123,47 @@ that completes before that cycle applies to that codeword. A later write
 applies from the next codeword on, and never to a codeword in progress. A
 read returns the register, not the copy.
 
+After a core reset the registers hold the reset values above, which form a
+complete configuration, so a codeword that arrives before software writes them
+again is decoded with the reset table (LLRs 7, 5, 3, 1, -1, -3, -5 and -7 for
+codes 0 to 7). A table of zeros would give every codeword the all-zero payload
+and mark it converged, since the all-zero word satisfies every check, so
+software must not write one.
+
 Resets
 ------
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are 0, forced directly
-by the asynchronously asserted reset, so no beat is taken or offered on the
-edge at which the logic resets. A codeword in the block is abandoned, partly
-loaded, decoding or partly unloaded. The registers, counters and status
-return to their reset values.
+``rst_n`` is sampled by a two-stage synchronizer on ``clk``, in both
+directions, so the core reset needs ``clk`` to run. Count the rising ``clk``
+edges from the first one at which the synchronizer's first stage samples
+``rst_n`` low (edge A). Edge A is the first edge after the fall, or the second
+when the fall meets the first stage's setup or hold window:
 
-``in_ready`` rises no earlier than the third rising ``clk`` edge after
-``rst_n`` rises. The next beat accepted is beat 0 of a new codeword, and a
-payload that was partly sent is never resumed.
+* ``in_ready`` and ``out_valid`` are driven low by the synchronizer's
+  registers from just after edge A + 1, and stay low until the logic leaves
+  reset (see the release below). Like every output, they change only just
+  after a rising ``clk`` edge, so the sender's and the receiver's setup times
+  hold through the reset.
+* A beat taken at edge A + 1 or earlier is taken by the loader and belongs to
+  the codeword that the reset abandons. The same holds for a payload beat.
+* The core's registers take their reset values at edge A + 3, so the status
+  outputs are 0 from just after that edge. A codeword in the block is
+  abandoned, partly loaded, decoding or partly unloaded. The registers,
+  counters and status return to their reset values.
+
+``rst_n`` must be low across at least two rising ``clk`` edges. A shorter pulse
+may be missed, and a pulse that is seen, even at one edge only, resets the
+whole core by these rules. At power-on, hold ``rst_n`` low for at least four
+rising ``clk`` edges. The stream handshakes are then unknown until just after
+edge A + 1, and the status until just after edge A + 3.
+
+Release is counted the same way, from the first edge B at which the first stage
+samples ``rst_n`` high. The core leaves reset at edge B + 3, and ``in_ready``
+rises no earlier than just after that edge. The next beat accepted is beat 0 of
+a new codeword, and a payload that was partly sent is never resumed.
 
 A register access that meets a core reset is completed after the reset and
 acknowledged exactly once:
@@ -150,16 +176,23 @@ acknowledged exactly once:
   before the reset or the value after it, and a write takes effect after the
   reset or is lost, depending on whether the request is still seen after the
   reset. The testbench must accept both outcomes.
-* If the core reset arrives after ``reg_ack`` rose, the handshake completes
+* If ``rst_n`` falls after ``reg_ack`` rose, the handshake completes
   normally. An acknowledged write is undone by the reset.
 
 Register-port reset (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register-port reset resets only the front end. While it is low,
-``reg_ack`` and ``reg_rdata`` are 0, forced directly by the asynchronously
-asserted reset. An access in progress is abandoned without an acknowledge.
-Whether it was performed depends on its phase:
+The register-port reset resets only the front end. ``reg_rst_n`` is
+synchronized to ``reg_clk`` in the same way as ``rst_n`` is to ``clk``, with
+edges counted on ``reg_clk``. ``reg_ack`` and ``reg_rdata`` are driven low by the
+synchronizer's registers from just after edge A + 1, and the front end takes
+its reset state at edge A + 3. After the release, ``reg_ack`` stays low until
+the front end has left reset at edge B + 3 and taken a new request.
+``reg_rst_n`` must be low across at least two rising ``reg_clk`` edges, and at
+power-on for at least four. An access in
+progress is abandoned, and its ``reg_ack`` can be seen high at edge A + 1 at
+the latest. Whether the access was performed depends on its phase at edge
+A + 3:
 
 ========================================= =========================================
 Phase at the reset                        Outcome
@@ -181,8 +214,8 @@ Order of requests on one resource
   in the order of their handshakes.
 * A register write and a codeword's first beat in the same cycle: the copy
   takes the value before the write.
-* The core reset and a stream beat on the same edge: the beat is not taken,
-  because ``in_ready`` is already 0.
+* The core reset and a stream beat: a beat taken at edge A + 1 or earlier
+  belongs to the abandoned codeword, and no beat is taken after edge A + 1.
 * A core reset and a register-port reset together: each side resets, and the
   access in progress is abandoned and not performed again unless ``reg_req``
   is still high after both resets end.

@@ -336,16 +336,39 @@ Clock       Period     Uncertainty (setup, hold)  Domain
 =========== ========== ========================== =============================
 
 The clocks are asynchronous. Each has its own reset (``rst_n``, ``reg_rst_n``),
-asserted asynchronously and released by a two-stage synchronizer in its own
-domain. Every other flip-flop has a synchronous reset or none, because ASAP7
-has no scan flip-flop with an asynchronous reset. The stream handshakes
-``in_ready`` and ``out_valid`` are forced low by a third synchronizer of the core
-reset (``u_stream_rst_sync``), which is placed by the stream pins. It keeps the
-reset tree of the whole core off their 450 ps port budget.
+which a two-stage synchronizer samples in its own domain for assertion and
+release alike. The synchronizer's second stage masks the domain's handshake
+outputs (``in_ready`` and ``out_valid``, or ``reg_ack`` and ``reg_rdata``), and
+a third register, one cycle later, drives the reset of the domain's logic. The
+mask is held one cycle longer by a copy of the third register. A pulse that the
+first stage samples at one edge only would otherwise leave the second stage a
+cycle before the logic resets, and a transfer could be accepted at that edge.
+The copy keeps the handshake outputs off the reset tree, which the third
+register drives. Each handshake output is then a function of registers only,
+and no transfer is accepted at an edge at which the logic behind it resets.
+Every flip-flop has a synchronous reset or none, because ASAP7 has no scan
+flip-flop with an asynchronous reset. The mask paths start at the second
+stage and the hold register and are timed as ordinary register-to-port paths
+within the 450 ps port budget, while the reset tree of the whole core starts at
+the third register.
+
+Both synchronizers (``reset_sync``) contain four plain flip-flops on their
+domain's clock, and they are kept off the scan chains.
+
+================ ==========================================================================
+Register         Function
+================ ==========================================================================
+``first_stage``  samples the reset pin, which reaches no other flip-flop
+``second_stage`` samples ``first_stage``, and masks the handshakes while it is low
+``third_stage``  takes the inverse of ``second_stage``. It is the domain's reset (``rst``,
+                 ``reg_rst``) and forces the clock-gate enables on.
+``mask_hold``    takes the inverse of ``second_stage``, and masks the handshakes while it
+                 is set
+================ ==========================================================================
 
 Clock gates (a wrapper around the ICG cell, test enable on ``scan_en``) stop
 each lane and each group's rotators and merges while no codeword is loaded or
-decoded. The enable is forced on while the core reset is asserted and for 16
+decoded. The enable is forced on while the core reset register is set and for 16
 cycles after a stop, so that gated registers reset and their valid bits clear.
 
 Scan mode ``shift`` runs both clocks at 5.0 ns with ``scan_en`` at 1 and shifts
@@ -370,7 +393,7 @@ Instance                                         Contents
 ``u_sched``, ``u_mon``                           scheduler, monitor
 ``u_load``, ``u_unload``                         loader, unloader and status
 ``u_regs``, ``u_regport``                        register file, register-port front end
-``u_rst_sync``, ``u_stream_rst_sync``            core reset synchronizers
+``u_rst_sync``                                   core reset synchronizer
 ``u_reg_rst_sync``                               register-port reset synchronizer
 ================================================ ===============================================
 

@@ -18,7 +18,7 @@ M4_TRACK = (0.012, 0.048)
 M5_TRACK = (0.012, 0.048)
 MACRO_GRID = 0.048
 TAP_DISTANCE = 25.0
-RESET_SYNCS = ("u_rst_sync", "u_stream_rst_sync", "u_reg_rst_sync")
+RESET_SYNCS = ("u_rst_sync", "u_reg_rst_sync")
 LOCKUP_LATCH = "DLLx1_ASAP7_75t_L"
 
 

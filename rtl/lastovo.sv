@@ -36,7 +36,9 @@ module lastovo #(
   localparam int RB = $clog2(RES);
   localparam int LB = $clog2(LANES);
 
+  logic mask;
   logic rst;
+  logic reg_mask;
   logic reg_rst;
 
   // Loader
@@ -92,7 +94,6 @@ module lastovo #(
 
   // Registers
   logic acc_valid;
-  logic stream_rst;
   logic acc_we;
   logic [7:0] acc_addr;
   logic [31:0] acc_wdata;
@@ -106,20 +107,14 @@ module lastovo #(
   reset_sync u_rst_sync (
     .clk(clk),
     .rst_n(rst_n),
+    .mask(mask),
     .rst(rst)
-  );
-
-  // Gate the stream handshakes from a synchronizer of their own, placed by the stream pins,
-  // since the main reset output fans out to every register of the core.
-  reset_sync u_stream_rst_sync (
-    .clk(clk),
-    .rst_n(rst_n),
-    .rst(stream_rst)
   );
 
   reset_sync u_reg_rst_sync (
     .clk(reg_clk),
     .rst_n(reg_rst_n),
+    .mask(reg_mask),
     .rst(reg_rst)
   );
 
@@ -127,7 +122,7 @@ module lastovo #(
   loader u_load (
     .clk(clk),
     .rst(rst),
-    .port_rst(stream_rst),
+    .mask(mask),
     .in_data(in_data),
     .in_last(in_last),
     .in_valid(in_valid),
@@ -261,7 +256,7 @@ module lastovo #(
   ) u_unload (
     .clk(clk),
     .rst(rst),
-    .port_rst(stream_rst),
+    .mask(mask),
     .stop(stop),
     .converged(converged),
     .gave_up(gave_up),
@@ -310,6 +305,7 @@ module lastovo #(
   reg_port u_regport (
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .reg_mask(reg_mask),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),

@@ -234,7 +234,7 @@ module lastovo_datapath #(
 
     // Check that no word is read again before its write
     for (genvar d = 1; d < 8; d++) begin : g_reread
-      reread: assert property (@(posedge clk) disable iff (rst)
+      reread: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         iss_valid && $past(iss_valid, d) |-> {iss_odd[g], iss_addr[g]} != $past({iss_odd[g], iss_addr[g]}, d));
     end
   end

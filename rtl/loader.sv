@@ -3,7 +3,7 @@
 module loader (
   input  logic         clk,
   input  logic         rst,
-  input  logic         port_rst,
+  input  logic         mask,
 
   // Input stream
   input  logic [95:0]  in_data,
@@ -50,8 +50,8 @@ module loader (
   logic accepted;
   logic beat_final;
 
-  // The reset synchronizer output blocks a transfer on the edge at which the logic resets.
-  assign in_ready = ready & ~port_rst;
+  // Mask the handshake in reset
+  assign in_ready = ready & ~mask;
 
   // Take a stream beat or make a filler beat
   assign accept_stream = in_ready & in_valid;

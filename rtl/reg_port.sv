@@ -4,6 +4,7 @@ module reg_port (
   // Register port on reg_clk
   input  logic         reg_clk,
   input  logic         reg_rst,
+  input  logic         reg_mask,
   input  logic         reg_req,
   input  logic         reg_we,
   input  logic [7:0]   reg_addr,
@@ -122,8 +123,8 @@ module reg_port (
     end
   end
 
-  // The port's reset synchronizer output clears the acknowledge at once.
-  assign reg_ack = ack & ~reg_rst;
+  // Mask the acknowledge and read data in reset
+  assign reg_ack = ack & ~reg_mask;
   assign reg_rdata = read_data & {32{reg_ack}};
 
   // Bring the request level into clk

@@ -31,7 +31,7 @@ module summary_ram #(
     .rd_out  (macro_read)
   );
 
-  // Check the single port
-  single_access: assert property (@(posedge clk) disable iff (rst) !(read_enable && write_enable));
+  // Check the single port once the reset is known, which takes a few edges after power-on
+  single_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_enable && write_enable));
 
 endmodule

@@ -5,7 +5,7 @@ module unloader #(
 ) (
   input  logic          clk,
   input  logic          rst,
-  input  logic          port_rst,
+  input  logic          mask,
 
   // Decode stop and its status
   input  logic          stop,
@@ -130,8 +130,8 @@ module unloader #(
     end
   end
 
-  // The reset synchronizer output blocks a transfer on the edge at which the logic resets.
-  assign out_valid = valid & ~port_rst;
+  // Mask the handshake in reset
+  assign out_valid = valid & ~mask;
 
   // Hold the status of the last decode
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ UNITS = [
     ("macros", r"(u_dp\.g_group\[\d+\]\.u_sum_(even|odd)|u_chan_ram|u_sign_ram)\.u_macro$"),
     ("datapath, other", r"u_dp\."),
     ("scheduler and monitor", r"(u_sched|u_mon)\."),
-    ("streams and register port", r"(u_load|u_unload|u_regs|u_regport|u_rst_sync|u_stream_rst_sync|u_reg_rst_sync)\."),
+    ("streams and register port", r"(u_load|u_unload|u_regs|u_regport|u_rst_sync|u_reg_rst_sync)\."),
 ]
 PORT_UNITS = [
     ("streams and register port", r"(in_|out_|stat_|reg_)"),

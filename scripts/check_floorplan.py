@@ -13,7 +13,7 @@ from layout_files import platform_lefs, read_def, read_lef, read_settings  # noq
 CHAINS = 8
 CHANNEL = 10.0
 WEST_PORTS = re.compile(r"^(clk|rst_n|reg_clk|reg_rst_n|reg_\w+|scan_\w+)(\[\d+\])?$")
-RESET_SYNCS = ("u_rst_sync.", "u_stream_rst_sync.", "u_reg_rst_sync.")
+RESET_SYNCS = ("u_rst_sync.", "u_reg_rst_sync.")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 

@@ -24,14 +24,14 @@ sdc = ["constraints/lastovo_shift.sdc"]
 
 # Resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-reason = "core reset, asserted asynchronously and released by the two-stage u_rst_sync, and by u_stream_rst_sync for the stream handshakes"
+reason = "core reset, sampled for assertion and release alike by the two-stage u_rst_sync, whose second stage and mask_hold mask the stream handshakes and whose third_stage resets the core"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["reg_rst_n"]
-reason = "register-port reset, asserted asynchronously and released by the two-stage u_reg_rst_sync"
+reason = "register-port reset, sampled for assertion and release alike by the two-stage u_reg_rst_sync, whose second stage and mask_hold mask reg_ack and reg_rdata and whose third_stage resets the front end"
 
 # Register port into clk
 [[crossing]]

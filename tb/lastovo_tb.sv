@@ -107,6 +107,7 @@ module lastovo_tb;
   // Error count
   int errors;
   int error_lines;
+  string first_error;
 
   // Case store
   string case_name;
@@ -135,16 +136,39 @@ module lastovo_tb;
   bit status_reported;
   int status_changes;
   logic [22:0] status_prev;
-  int edges_in_reset;
-  int edges_after_reset;
-  bit core_reset_done = 1'b0;
   bit monitor_on = 1'b0;
   bit quiet_words;
+
+  // Core reset sequence seen at the ports
+  // A fall or rise within RESET_CLOSE_NS before a clock edge may be sampled at that edge or at the
+  // next one, so the checks then count from the later edge.
+  localparam real RESET_CLOSE_NS = 0.05;
+  bit core_sequence;
+  bit core_power_on;
+  bit core_fall_late;
+  bit core_rise_late;
+  int core_fall_edges;
+  int core_rise_edges;
+  int abandon_count;
+  real rst_fall_time = -1.0e9;
+  real rst_rise_time = -1.0e9;
+
+  // Output timing
+  real clk_rise_time = -1.0;
+  real reg_rise_time = -1.0;
+  int clk_cycle;
+
+  // Faults that repeat at every reset
+  localparam int FAULT_KINDS = 3;
+  localparam int FAULT_OFF_EDGE = 0;
+  localparam int FAULT_HANDSHAKE = 1;
+  localparam int FAULT_STATUS = 2;
+  int fault_count [FAULT_KINDS];
 
   // Sender and sink state
   int sender_word;
   int sender_beat;
-  bit sender_abort;
+  int sender_taken;
   int sink_mode;
   int sink_ready_pct;
 
@@ -153,12 +177,23 @@ module lastovo_tb;
   int acks_seen;
   bit ack_prev;
   logic [31:0] rdata_prev;
-  int reg_edges_in_reset;
-  bit port_reset_done = 1'b0;
+  int ack_rises;
+  real raise_time = -1.0;
+  real ack_rise_time = -1.0;
   logic [31:0] shadow_llr_table;
   logic [31:0] shadow_offset;
   logic [31:0] shadow_max_iter;
   logic [31:0] shadow_give_up;
+
+  // Register-port reset sequence seen at the ports
+  bit port_sequence;
+  bit port_power_on;
+  bit port_fall_late;
+  bit port_rise_late;
+  int port_fall_edges;
+  int port_rise_edges;
+  real reg_rst_fall_time = -1.0e9;
+  real reg_rst_rise_time = -1.0e9;
 
   // Expected counters
   longint expect_codewords;
@@ -179,12 +214,14 @@ module lastovo_tb;
   // Report one error
   task automatic error(input string message);
     errors++;
+    if (errors == 1)
+      first_error = message;
     if (error_lines < 40) begin
       $display("ERROR [%0.3f ns] %s", $realtime, message);
       error_lines++;
     end
     if (errors >= 200) begin
-      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $display("BENCH FAIL: %0d errors, run stopped, the first: %s", errors, first_error);
       $finish;
     end
   endtask
@@ -224,6 +261,8 @@ module lastovo_tb;
     wait (setup_done);
     forever begin
       #(clk_period / 2.0);
+      if (!clk)
+        clk_rise_time = $realtime;
       clk = ~clk;
     end
   end
@@ -234,6 +273,7 @@ module lastovo_tb;
     wait (setup_done);
     #(reg_phase);
     forever begin
+      reg_rise_time = $realtime;
       reg_clk = 1'b1;
       #(reg_period / 2.0);
       reg_clk = 1'b0;
@@ -244,128 +284,173 @@ module lastovo_tb;
   // Stream and status monitor
   always @(posedge clk) begin : monitor
     logic [22:0] status_now;
-    int index;
-    status_now = {stat_frame_error, stat_gave_up, stat_converged, stat_unsat, stat_iterations};
-    if (!monitor_on) begin
-      edges_in_reset = 0;
-    end else if (rst_n !== 1'b1) begin
-      edges_in_reset++;
-      edges_after_reset = 0;
-      load_state = 0;
-      out_pending = 1'b0;
-      if (edges_in_reset > 1 || core_reset_done) begin
-        if (in_ready !== 1'b0)
-          error("in_ready is not 0 while rst_n is low");
-        if (out_valid !== 1'b0)
-          error("out_valid is not 0 while rst_n is low");
+    bit low;
+    int after_a;
+    int after_b;
+    clk_cycle++;
+    if (monitor_on) begin
+      status_now = {stat_frame_error, stat_gave_up, stat_converged, stat_unsat, stat_iterations};
+      low = rst_n !== 1'b1;
+
+      // Count the edges of a core reset from edge A and from edge B
+      if (low && (!core_sequence || core_rise_edges > 0)) begin
+        core_sequence = 1'b1;
+        core_fall_edges = 0;
+        core_rise_edges = 0;
+        core_fall_late = $realtime - rst_fall_time <= RESET_CLOSE_NS;
       end
-
-      // Check that the first edge in reset cleared the status
-      // The power-on reset is left out, since no falling edge of rst_n starts it.
-      if (core_reset_done && edges_in_reset > 1 && (status_now !== '0 || stat_busy !== 1'b0))
-        error($sformatf("status %h, busy %b at rising clk edge %0d while rst_n is low, expected 0",
-                        status_now, stat_busy, edges_in_reset));
-    end else if (core_reset_done) begin
-      edges_in_reset = 0;
-      if (edges_after_reset < 1000)
-        edges_after_reset++;
-
-      // Check the release of the core reset
-      if (edges_after_reset <= 3 && in_ready !== 1'b0)
-        error($sformatf("in_ready is high at rising clk edge %0d after rst_n rose", edges_after_reset));
-      if (edges_after_reset == 3) begin
-        if (status_now !== '0 || stat_busy !== 1'b0)
-          error($sformatf("status after core reset is %h, busy %b, expected 0", status_now, stat_busy));
-        status_prev = '0;
+      if (core_sequence) begin
+        core_fall_edges++;
+        if (!low) begin
+          if (core_rise_edges == 0)
+            core_rise_late = $realtime - rst_rise_time <= RESET_CLOSE_NS;
+          core_rise_edges++;
+        end
       end
+      after_a = core_fall_edges - int'(core_fall_late);
+      after_b = core_rise_edges - int'(core_rise_late);
 
-      if (edges_after_reset >= 3) begin
-        // Check for unknown control outputs
-        if ($isunknown({in_ready, out_valid, stat_busy, status_now}))
-          error($sformatf("unknown control output: in_ready %b out_valid %b stat_busy %b status %h",
-                          in_ready, out_valid, stat_busy, status_now));
+      if (!core_sequence) begin
+        follow_streams(1'b1, status_now);
+      end else begin
+        // Follow the transfers up to edge A + 1
+        if (after_a <= 2 && !core_power_on)
+          follow_streams(1'b0, status_now);
+        if (after_a == 2)
+          abandon_count++;
 
-        // Check stat_busy
-        if (stat_busy !== (load_state != 0))
-          error($sformatf("stat_busy is %b, expected %b", stat_busy, load_state != 0));
-
-        // Check that the status changes only when a decode stops
-        if (status_now !== status_prev) begin
-          if (load_state != 2 || payload_seen)
-            error($sformatf("status changed from %h to %h outside a decode stop", status_prev, status_now));
-          else begin
-            status_changes++;
-            if (status_changes > 1)
-              error($sformatf("status changed %0d times in one decode", status_changes));
-          end
-          status_prev = status_now;
-        end
-
-        // Check in_ready after the last beat of a codeword
-        if (load_state == 2 && in_ready !== 1'b0)
-          error("in_ready is high before the payload has left");
-
-        // Follow the input beats
-        if (in_valid === 1'b1 && in_ready === 1'b1) begin
-          if (load_state == 0) begin
-            load_state = 1;
-            active_word = sender_word;
-            in_beat = 0;
-            out_beat = 0;
-            status_changes = 0;
-            payload_seen = 1'b0;
-            data_mismatches = 0;
-            status_reported = 1'b0;
-          end
-          if (sender_beat != in_beat || sender_word != active_word)
-            error($sformatf("beat %0d of codeword %0d taken, the monitor expected beat %0d of codeword %0d",
-                            sender_beat, sender_word, in_beat, active_word));
-          in_beat++;
-          if (in_last === 1'b1 || in_beat == IN_BEATS)
-            load_state = 2;
-        end
-
-        // Check the payload
-        if (out_valid === 1'b1) begin
-          if (load_state != 2) begin
-            error("out_valid is high with no decoded codeword in the block");
-          end else begin
-            index = active_word * OUT_BEATS + out_beat;
-            payload_seen = 1'b1;
-            if (out_data !== case_out[index][63:0]) begin
-              if (data_mismatches < 3)
-                error($sformatf("codeword %0d beat %0d: out_data %h, expected %h, differing bits %h",
-                                active_word, out_beat, out_data, case_out[index][63:0],
-                                out_data ^ case_out[index][63:0]));
-              data_mismatches++;
-            end
-            if (out_last !== (out_beat == OUT_BEATS - 1))
-              error($sformatf("codeword %0d beat %0d: out_last is %b", active_word, out_beat, out_last));
-            if (status_now !== case_stat[active_word][22:0] && !status_reported) begin
-              error($sformatf("codeword %0d: status %h (%s), expected %h (%s)", active_word,
-                              status_now, status_text(status_now), case_stat[active_word][22:0],
-                              status_text(case_stat[active_word][22:0])));
-              status_reported = 1'b1;
-            end
-            if (out_ready === 1'b1) begin
-              out_pending = 1'b0;
-              out_beat++;
-              if (out_beat == OUT_BEATS)
-                finish_word();
-            end else begin
-              out_pending = 1'b1;
-            end
-          end
-        end else begin
-          if (out_pending)
-            error("out_valid fell before the beat was taken");
+        // Abandon the codeword in the block after edge A + 1
+        if (after_a == 3) begin
+          load_state = 0;
           out_pending = 1'b0;
+        end
+
+        // Check the handshakes from just after edge A + 1 to just after edge B + 2
+        // A transfer made all the same is followed, so that later checks still hold.
+        if (after_a >= 3) begin
+          if (in_ready !== 1'b0)
+            repeated_fault(FAULT_HANDSHAKE, $sformatf("in_ready is %b at %s of a core reset, expected 0 from just after A + 1 to just after B + 2",
+                                                      in_ready, reset_edge_name(after_a, after_b)));
+          if (out_valid !== 1'b0)
+            repeated_fault(FAULT_HANDSHAKE, $sformatf("out_valid is %b at %s of a core reset, expected 0 from just after A + 1",
+                                                      out_valid, reset_edge_name(after_a, after_b)));
+          if (in_ready === 1'b1 || out_valid === 1'b1)
+            follow_streams(1'b0, status_now);
+        end
+
+        // Check the status from just after edge A + 3
+        if (after_a >= 5 && (status_now !== '0 || (stat_busy !== 1'b0 && load_state == 0)))
+          repeated_fault(FAULT_STATUS, $sformatf("status %h, busy %b at %s of a core reset, expected 0 from just after A + 3",
+                                                 status_now, stat_busy, reset_edge_name(after_a, after_b)));
+
+        // End the sequence at edge B + 3
+        if (after_a >= 5 && after_b >= 4) begin
+          core_sequence = 1'b0;
+          core_power_on = 1'b0;
+          status_prev = '0;
         end
       end
     end
   end
 
+  // Name a rising edge of a reset sequence, counted from its edge A (1) and edge B (1)
+  function automatic string reset_edge_name(input int after_a, input int after_b);
+    if (after_b >= 1)
+      return $sformatf("rising edge B + %0d (A + %0d)", after_b - 1, after_a - 1);
+    return $sformatf("rising edge A + %0d", after_a - 1);
+  endfunction
+
+  // Check the streams and the status at one rising clk edge
+  // Up to edge A + 1 of a core reset the transfers are followed, but the status is not checked.
+  task automatic follow_streams(input bit with_status, input logic [22:0] status_now);
+    int index;
+    if (with_status) begin
+      // Check for unknown control outputs
+      if ($isunknown({in_ready, out_valid, stat_busy, status_now}))
+        error($sformatf("unknown control output: in_ready %b out_valid %b stat_busy %b status %h",
+                        in_ready, out_valid, stat_busy, status_now));
+
+      // Check stat_busy
+      if (stat_busy !== (load_state != 0))
+        error($sformatf("stat_busy is %b, expected %b", stat_busy, load_state != 0));
+
+      // Check that the status changes only when a decode stops
+      if (status_now !== status_prev) begin
+        if (load_state != 2 || payload_seen)
+          error($sformatf("status changed from %h to %h outside a decode stop", status_prev, status_now));
+        else begin
+          status_changes++;
+          if (status_changes > 1)
+            error($sformatf("status changed %0d times in one decode", status_changes));
+        end
+        status_prev = status_now;
+      end
+    end
+
+    // Check in_ready after the last beat of a codeword
+    if (load_state == 2 && in_ready !== 1'b0)
+      error("in_ready is high before the payload has left");
+
+    // Follow the input beats
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      if (load_state == 0) begin
+        load_state = 1;
+        active_word = sender_word;
+        in_beat = 0;
+        out_beat = 0;
+        status_changes = 0;
+        payload_seen = 1'b0;
+        data_mismatches = 0;
+        status_reported = 1'b0;
+      end
+      if (sender_beat != in_beat || sender_word != active_word)
+        error($sformatf("beat %0d of codeword %0d taken, the monitor expected beat %0d of codeword %0d",
+                        sender_beat, sender_word, in_beat, active_word));
+      in_beat++;
+      if (in_last === 1'b1 || in_beat == IN_BEATS)
+        load_state = 2;
+    end
+
+    // Check the payload
+    if (out_valid === 1'b1) begin
+      if (load_state != 2) begin
+        error("out_valid is high with no decoded codeword in the block");
+      end else begin
+        index = active_word * OUT_BEATS + out_beat;
+        payload_seen = 1'b1;
+        if (out_data !== case_out[index][63:0]) begin
+          if (data_mismatches < 3)
+            error($sformatf("codeword %0d beat %0d: out_data %h, expected %h, differing bits %h",
+                            active_word, out_beat, out_data, case_out[index][63:0],
+                            out_data ^ case_out[index][63:0]));
+          data_mismatches++;
+        end
+        if (out_last !== (out_beat == OUT_BEATS - 1))
+          error($sformatf("codeword %0d beat %0d: out_last is %b", active_word, out_beat, out_last));
+        if (with_status && status_now !== case_stat[active_word][22:0] && !status_reported) begin
+          error($sformatf("codeword %0d: status %h (%s), expected %h (%s)", active_word,
+                          status_now, status_text(status_now), case_stat[active_word][22:0],
+                          status_text(case_stat[active_word][22:0])));
+          status_reported = 1'b1;
+        end
+        if (out_ready === 1'b1) begin
+          out_pending = 1'b0;
+          out_beat++;
+          if (out_beat == OUT_BEATS)
+            finish_word();
+        end else begin
+          out_pending = 1'b1;
+        end
+      end
+    end else begin
+      if (out_pending)
+        error("out_valid fell before the beat was taken");
+      out_pending = 1'b0;
+    end
+  endtask
+
   // Close a codeword whose payload has left
+  // A payload that ends at edge A or A + 1 of a core reset is not counted, since the counters reset.
   task automatic finish_word();
     logic [32:0] status;
     status = case_stat[active_word];
@@ -373,54 +458,149 @@ module lastovo_tb;
     words_done++;
     if (data_mismatches > 3)
       error($sformatf("codeword %0d: %0d of %0d payload beats differ", active_word, data_mismatches, OUT_BEATS));
-    expect_codewords++;
-    expect_iterations += longint'(status[7:0]);
-    if (!status[20])
-      expect_failures++;
+    if (!core_sequence) begin
+      expect_codewords++;
+      expect_iterations += longint'(status[7:0]);
+      if (!status[20])
+        expect_failures++;
+    end
     if (!quiet_words)
       note($sformatf("codeword %0d of %s out, %s", active_word, case_name, status_text(status[22:0])));
   endtask
 
-  // Check the asynchronous forcing by rst_n
-  always @(negedge rst_n) begin
-    #(0.01);
-    if (core_reset_done && (in_ready !== 1'b0 || out_valid !== 1'b0))
-      error($sformatf("rst_n fell and in_ready %b, out_valid %b are not forced to 0", in_ready, out_valid));
-  end
-
   // Register port monitor
   always @(posedge reg_clk) begin : reg_monitor
-    if (!monitor_on) begin
-      reg_edges_in_reset = 0;
-    end else if (reg_rst_n !== 1'b1) begin
-      reg_edges_in_reset++;
-      if (reg_edges_in_reset > 1 && (reg_ack !== 1'b0 || reg_rdata !== '0))
-        error($sformatf("reg_ack %b, reg_rdata %h while reg_rst_n is low", reg_ack, reg_rdata));
-      ack_prev = 1'b0;
-    end else if (port_reset_done) begin
-      reg_edges_in_reset = 0;
-      if ($isunknown(reg_ack))
-        error("reg_ack is unknown");
-      if (reg_ack === 1'b1 && !ack_prev) begin
-        if (!ack_expected)
-          error("reg_ack rose with no access waiting for it");
-        ack_expected = 1'b0;
-        acks_seen++;
+    bit low;
+    int after_a;
+    int after_b;
+    if (monitor_on) begin
+      low = reg_rst_n !== 1'b1;
+
+      // Count the edges of a register-port reset from edge A and from edge B
+      if (low && (!port_sequence || port_rise_edges > 0)) begin
+        port_sequence = 1'b1;
+        port_fall_edges = 0;
+        port_rise_edges = 0;
+        port_fall_late = $realtime - reg_rst_fall_time <= RESET_CLOSE_NS;
       end
-      if (reg_ack !== 1'b1 && reg_rdata !== '0)
-        error($sformatf("reg_rdata is %h while reg_ack is low", reg_rdata));
-      if (reg_ack === 1'b1 && ack_prev && reg_rdata !== rdata_prev)
-        error($sformatf("reg_rdata changed from %h to %h while reg_ack is high", rdata_prev, reg_rdata));
-      ack_prev = reg_ack === 1'b1;
-      rdata_prev = reg_rdata;
+      if (port_sequence) begin
+        port_fall_edges++;
+        if (!low) begin
+          if (port_rise_edges == 0)
+            port_rise_late = $realtime - reg_rst_rise_time <= RESET_CLOSE_NS;
+          port_rise_edges++;
+        end
+      end
+      after_a = port_fall_edges - int'(port_fall_late);
+      after_b = port_rise_edges - int'(port_rise_late);
+
+      // Follow the handshake, also up to edge A + 1 of a register-port reset
+      if (!port_sequence || (after_a <= 2 && !port_power_on)) begin
+        if ($isunknown(reg_ack))
+          error("reg_ack is unknown");
+        if (reg_ack === 1'b1 && !ack_prev) begin
+          if (!ack_expected)
+            error("reg_ack rose with no access waiting for it");
+          ack_expected = 1'b0;
+          acks_seen++;
+        end
+        if (reg_ack !== 1'b1 && reg_rdata !== '0)
+          error($sformatf("reg_rdata is %h while reg_ack is low", reg_rdata));
+        if (reg_ack === 1'b1 && ack_prev && reg_rdata !== rdata_prev)
+          error($sformatf("reg_rdata changed from %h to %h while reg_ack is high", rdata_prev, reg_rdata));
+        ack_prev = reg_ack === 1'b1;
+        rdata_prev = reg_rdata;
+      end
+
+      if (port_sequence && after_a >= 3) begin
+        // Check the handshake from just after edge A + 1 to just after edge B + 2
+        if (reg_ack !== 1'b0 || reg_rdata !== '0)
+          repeated_fault(FAULT_HANDSHAKE, $sformatf("reg_ack %b, reg_rdata %h at %s of a register-port reset, expected 0 from just after A + 1 to just after B + 2",
+                                                    reg_ack, reg_rdata, reset_edge_name(after_a, after_b)));
+        ack_prev = 1'b0;
+
+        // Drop the access that was in progress at the fall, which is abandoned without an acknowledge
+        if (after_a == 3 && raise_time < reg_rst_fall_time)
+          ack_expected = 1'b0;
+
+        // End the sequence at edge B + 3
+        if (after_b >= 4) begin
+          port_sequence = 1'b0;
+          port_power_on = 1'b0;
+        end
+      end
     end
   end
 
-  // Check the asynchronous forcing by reg_rst_n
-  always @(negedge reg_rst_n) begin
-    #(0.01);
-    if (port_reset_done && (reg_ack !== 1'b0 || reg_rdata !== '0))
-      error($sformatf("reg_rst_n fell and reg_ack %b, reg_rdata %h are not forced to 0", reg_ack, reg_rdata));
+  // Record the reset and acknowledge edges
+  always @(negedge rst_n) rst_fall_time = $realtime;
+  always @(posedge rst_n) rst_rise_time = $realtime;
+  always @(negedge reg_rst_n) reg_rst_fall_time = $realtime;
+  always @(posedge reg_rst_n) reg_rst_rise_time = $realtime;
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rise_time = $realtime;
+  end
+
+  // Outputs of each clock domain
+  wire [90:0] clk_outputs = {in_ready, out_valid, out_last, stat_busy, stat_frame_error, stat_gave_up,
+                             stat_converged, stat_unsat, stat_iterations, out_data};
+  wire [32:0] reg_outputs = {reg_ack, reg_rdata};
+
+  // Name the clk outputs that changed
+  function automatic string clk_output_names(input logic [90:0] changed);
+    string names;
+    names = "";
+    if (changed[90]) names = {names, " in_ready"};
+    if (changed[89]) names = {names, " out_valid"};
+    if (changed[88]) names = {names, " out_last"};
+    if (changed[87]) names = {names, " stat_busy"};
+    if (|changed[86:64]) names = {names, " stat_*"};
+    if (|changed[63:0]) names = {names, " out_data"};
+    return names.substr(1, names.len() - 1);
+  endfunction
+
+  // Report a fault that repeats at every reset
+  // The first four of a kind are listed, and the total is reported at the end of the run.
+  task automatic repeated_fault(input int kind, input string message);
+    fault_count[kind]++;
+    if (fault_count[kind] <= 4)
+      error(message);
+    else if (fault_count[kind] == 5)
+      note({"counted from here on: ", message});
+  endtask
+
+  // Check that the clk outputs change only at a rising clk edge
+  initial begin : clk_output_timing
+    logic [90:0] previous;
+    wait (setup_done);
+    @(posedge clk);
+    forever begin
+      previous = clk_outputs;
+      @(clk_outputs);
+      if ($realtime - clk_rise_time > 1.0e-6)
+        repeated_fault(FAULT_OFF_EDGE, $sformatf("%s changed %0.3f ns after the last rising clk edge, rst_n %b",
+                                                 clk_output_names(previous ^ clk_outputs), $realtime - clk_rise_time, rst_n));
+    end
+  end
+
+  // Check that reg_ack and reg_rdata change only at a rising reg_clk edge
+  initial begin : reg_output_timing
+    logic [32:0] previous;
+    string names;
+    wait (setup_done);
+    @(posedge reg_clk);
+    forever begin
+      previous = reg_outputs;
+      @(reg_outputs);
+      if ($realtime - reg_rise_time > 1.0e-6) begin
+        names = "reg_rdata";
+        if (previous[32] !== reg_outputs[32])
+          names = previous[31:0] !== reg_outputs[31:0] ? "reg_ack reg_rdata" : "reg_ack";
+        repeated_fault(FAULT_OFF_EDGE, $sformatf("%s changed %0.3f ns after the last rising reg_clk edge, reg_rst_n %b",
+                                                 names, $realtime - reg_rise_time, reg_rst_n));
+      end
+    end
   end
 
   // Output sink
@@ -793,6 +973,7 @@ module lastovo_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     ack_expected = 1'b1;
+    raise_time = $realtime;
   endtask
 
   // Lower the request and move the other request inputs, which may change once reg_ack is high
@@ -927,7 +1108,6 @@ module lastovo_tb;
 
   // Restart the bench's view after a core reset
   task automatic forget_core_state();
-    sender_abort = 1'b1;
     expect_codewords = 0;
     expect_failures = 0;
     expect_iterations = 0;
@@ -936,12 +1116,18 @@ module lastovo_tb;
 
   // Send one codeword
   task automatic send_word(input int word, input int gap_pct);
-    int last;
-    bit no_last;
-    last = int'(case_frame[word][9:0]);
-    no_last = case_frame[word][12];
+    send_beats(word, 0, int'(case_frame[word][9:0]), !case_frame[word][12], gap_pct);
+  endtask
+
+  // Send beats first to last of a codeword
+  // The sender gives the codeword up once a core reset has passed edge A + 1. A beat taken at
+  // that edge or earlier counts as taken.
+  task automatic send_beats(input int word, input int first, input int last, input bit with_last, input int gap_pct);
+    int epoch;
+    epoch = abandon_count;
     sender_word = word;
-    for (int beat = 0; beat <= last; beat++) begin
+    sender_taken = 0;
+    for (int beat = first; beat <= last; beat++) begin
       // Insert gaps
       while (gap_pct > 0 && chance(gap_pct)) begin
         in_valid = 1'b0;
@@ -950,8 +1136,9 @@ module lastovo_tb;
         if (chance(3))
           repeat (random_below(60)) @(posedge clk);
         clk_edges(1);
-        if (sender_abort) begin
+        if (abandon_count != epoch) begin
           in_valid = 1'b0;
+          in_last = 1'b0;
           return;
         end
       end
@@ -959,18 +1146,20 @@ module lastovo_tb;
       // Offer the beat until it is taken
       sender_beat = beat;
       in_data = case_in[word * IN_BEATS + beat][95:0];
-      in_last = beat == last && !no_last;
+      in_last = with_last && beat == last;
       in_valid = 1'b1;
       forever begin
         @(posedge clk);
-        if (sender_abort) begin
-          #(clk_skew);
-          in_valid = 1'b0;
-          return;
-        end
         if (in_ready === 1'b1)
           break;
+        if (abandon_count != epoch) begin
+          #(clk_skew);
+          in_valid = 1'b0;
+          in_last = 1'b0;
+          return;
+        end
       end
+      sender_taken++;
       #(clk_skew);
     end
     in_valid = 1'b0;
@@ -1033,10 +1222,14 @@ module lastovo_tb;
 
   // Release the core reset between clk edges
   task automatic core_reset_release();
+    core_reset_release_at(0.45);
+  endtask
+
+  // Release the core reset at a fraction of the clk period after the next edge
+  task automatic core_reset_release_at(input real phase);
     @(posedge clk);
-    #(clk_period * 0.45);
+    #(clk_period * phase);
     rst_n = 1'b1;
-    sender_abort = 1'b0;
   endtask
 
   // Start of every run
@@ -1052,11 +1245,12 @@ module lastovo_tb;
     reg_wdata = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    core_power_on = 1'b1;
+    port_power_on = 1'b1;
     monitor_on = 1'b1;
     shadow_reset();
     clk_edges(10);
-    core_reset_done = 1'b1;
-    port_reset_done = 1'b1;
+    reg_edges(4);
     if (leave_reset) begin
       reg_rst_n = 1'b1;
       core_reset_release();
@@ -1303,47 +1497,114 @@ module lastovo_tb;
     check_counters("after frame, back to back");
   endtask
 
-  // Wait for a clk cycle in which a transfer is about to happen, then assert the core reset in it
+  // Assert the core reset 300 ps before an edge at which a transfer is offered
+  // That edge is edge A, and the transfer must still be made at it.
   task automatic reset_on_transfer(input bit output_side);
+    string side;
+    side = output_side ? "a payload beat" : "an input beat";
     forever begin
       @(posedge clk);
-      #(clk_period * 0.3);
+      #(clk_period - 0.3);
       if (output_side ? (out_valid === 1'b1 && out_ready === 1'b1) : (in_valid === 1'b1 && in_ready === 1'b1))
         break;
     end
     core_reset_assert();
+
+    // Check the transfer at edge A
+    @(posedge clk);
+    if (output_side ? (out_valid !== 1'b1 || out_ready !== 1'b1) : (in_valid !== 1'b1 || in_ready !== 1'b1))
+      error($sformatf("rst_n fell 300 ps before edge A while %s was offered, and it is not taken at edge A", side));
+    #(clk_skew);
   endtask
+
+  // Reset value of a register
+  function automatic logic [31:0] reset_value(input logic [7:0] addr);
+    case (addr)
+      ADDR_ID: return ID_VALUE;
+      ADDR_LLR_TABLE: return LLR_TABLE_RESET;
+      ADDR_OFFSET: return OFFSET_RESET;
+      ADDR_MAX_ITER: return MAX_ITER_RESET;
+      ADDR_GIVE_UP: return GIVE_UP_RESET;
+      default: return '0;
+    endcase
+  endfunction
+
+  // Check that every listed register reads its reset value
+  task automatic check_reset_registers(input string what);
+    logic [7:0] listed [10];
+    listed = '{ADDR_ID, ADDR_LLR_TABLE, ADDR_OFFSET, ADDR_MAX_ITER, ADDR_GIVE_UP,
+               ADDR_CODEWORDS, ADDR_FAILURES, ADDR_ITERATIONS, ADDR_DEC_CYCLES, ADDR_LAST_STATUS};
+    foreach (listed[i])
+      reg_check(listed[i], reset_value(listed[i]), what);
+  endtask
+
+  // Whether a configuration moves a codeword's decode away from its stored payload and status
+  function automatic bit model_changes(input int word, input logic [31:0] llr_table, input logic [31:0] offset,
+                                       input logic [31:0] max_iter, input logic [31:0] give_up);
+    logic [22:0] status;
+    status = model_decode(word, llr_table, int'(offset), int'(max_iter), int'(give_up));
+    if (status !== case_stat[word][22:0])
+      return 1'b1;
+    for (int beat = 0; beat < OUT_BEATS; beat++)
+      if (model_beat(beat) !== case_out[word * OUT_BEATS + beat][63:0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Run: core_reset
   task automatic test_core_reset();
-    logic [31:0] ignored;
+    logic [31:0] changed [4];
+    logic [7:0] writable [4];
     load_case("smoke");
     load_timing();
+    check_model();
     power_on(1'b1);
 
-    // Reset during load
+    // Decode once, so that the counters and LAST_STATUS leave their reset values
+    note("codeword 0 with the reset values");
+    send_word(0, 0);
+    wait_words(1, word_limit(0));
+    check_last_status(0);
+
+    // Move every writable register away from its reset value
+    // A value that leaves codeword 1's decode as it is can only be seen in its read.
+    writable = '{ADDR_LLR_TABLE, ADDR_OFFSET, ADDR_MAX_ITER, ADDR_GIVE_UP};
+    changed = '{32'h12345678, 32'h7, 32'h1, 32'h1};
+    foreach (writable[i]) begin
+      logic [31:0] config_word [4];
+      config_word = '{LLR_TABLE_RESET, OFFSET_RESET, MAX_ITER_RESET, GIVE_UP_RESET};
+      config_word[i] = changed[i];
+      if (model_changes(1, config_word[0], config_word[1], config_word[2], config_word[3]))
+        note($sformatf("register %h at %h alone changes the decode of codeword 1", writable[i], changed[i]));
+      else if (writable[i] != ADDR_GIVE_UP)
+        error($sformatf("register %h at %h leaves the decode of codeword 1 unchanged, pick another value",
+                        writable[i], changed[i]));
+      else
+        note($sformatf("register %h at %h leaves the decode of codeword 1 unchanged, its read alone shows its reset",
+                       writable[i], changed[i]));
+      reg_write(writable[i], changed[i]);
+    end
+
+    // Reset during load, 300 ps before an edge that takes a beat
     note("core reset during load");
-    reg_write(ADDR_LLR_TABLE, 32'h12345678);
-    reg_write(ADDR_MAX_ITER, 32'h3);
     fork
       send_word(0, 0);
       begin
         wait (load_state == 1 && in_beat >= 200);
         reset_on_transfer(1'b0);
-        note($sformatf("rst_n low after %0d beats", in_beat));
       end
     join
+    note($sformatf("the sender counts %0d beats taken, the monitor %0d", sender_taken, in_beat));
+    if (sender_taken != in_beat)
+      error($sformatf("the sender counts %0d beats taken and the monitor %0d", sender_taken, in_beat));
+
+    // Offer codeword 1 from the first cycle out of reset, with no register written since
     present_first_beat(1);
     clk_edges(6);
     core_reset_release();
     fork
       send_word(1, 0);
-      begin
-        check_config_registers("after core reset during load");
-        check_counters("after core reset during load");
-        reg_check(ADDR_DEC_CYCLES, 0, "after core reset during load");
-        reg_check(ADDR_LAST_STATUS, 0, "after core reset during load");
-      end
+      check_reset_registers("after core reset during load");
     join
     wait_words(words_done + 1, word_limit(1));
     check_last_status(1);
@@ -1367,12 +1628,12 @@ module lastovo_tb;
     wait_words(words_done + 1, word_limit(0));
     check_last_status(0);
 
-    // Reset during unload
+    // Reset during unload, 300 ps before an edge that takes a payload beat
     note("core reset during unload");
     send_word(1, 0);
     wait (load_state == 2 && out_beat >= 100);
     reset_on_transfer(1'b1);
-    note($sformatf("rst_n low after %0d payload beats", out_beat));
+    note($sformatf("%0d payload beats taken by edge A", out_beat));
     clk_edges(4);
     core_reset_release();
     clk_edges(2000);
@@ -1382,7 +1643,42 @@ module lastovo_tb;
     check_last_status(0);
     check_counters("decode after core reset during unload");
 
-    // Reset at random points of a codeword
+    // Reset at ten phases of the clk period, held across 2 to 4 edges
+    for (int step = 0; step < 10; step++) begin
+      real fall_phase;
+      real rise_phase;
+      int held;
+      string phase_name;
+      fall_phase = 0.05 + 0.1 * step;
+      rise_phase = 0.05 + 0.1 * ((3 * step + 7) % 10);
+      held = 2 + step % 3;
+      phase_name = "load";
+      if (step % 2)
+        phase_name = "unload";
+      note($sformatf("core reset at %0.2f of the clk period during %s, released at %0.2f after %0d edges",
+                     fall_phase, phase_name, rise_phase, held));
+      fork
+        send_word(step % 2, 0);
+        begin
+          if (step % 2)
+            wait (load_state == 2 && out_beat >= 20 * step);
+          else
+            wait (load_state == 1 && in_beat >= 30 + 45 * step);
+          @(posedge clk);
+          #(clk_period * fall_phase);
+          core_reset_assert();
+          repeat (held - 1) @(posedge clk);
+          core_reset_release_at(rise_phase);
+        end
+      join
+      wait (rst_n === 1'b1);
+    end
+    send_word(1, 0);
+    wait_words(words_done + 1, word_limit(1));
+    check_last_status(1);
+    check_counters("decode after the phase steps");
+
+    // Reset at random points of a codeword, at any phase
     for (int round = 0; round < 4; round++) begin
       int delay;
       int hold;
@@ -1394,12 +1690,12 @@ module lastovo_tb;
         begin
           wait (load_state == 1);
           clk_edges(delay);
-          #(clk_period * random_below(70) / 100.0);
+          #(clk_period * random_below(100) / 100.0);
           core_reset_assert();
         end
       join
       clk_edges(hold);
-      core_reset_release();
+      core_reset_release_at(random_below(100) / 100.0);
       clk_edges(1 + random_below(20));
       send_word(1, 0);
       wait_words(words_done + 1, word_limit(1));
@@ -1497,7 +1793,6 @@ module lastovo_tb;
         reg_raise(1'b1, ADDR_MAX_ITER, 32'h32);
         reg_edges(latency - 2);
         reg_rst_n = 1'b0;
-        ack_expected = 1'b0;
         reg_edges(2);
         reg_lower();
         reg_edges(2);
@@ -1567,6 +1862,44 @@ module lastovo_tb;
     join
     wait_words(1, word_limit(0));
     check_last_status(0);
+
+    // Register-port reset at eight phases while reg_ack is high, then 300 ps before the edge that sees it
+    // Every fall comes before the first edge that sees reg_ack, so that edge is edge A and the
+    // requester must see the acknowledge there.
+    for (int step = 0; step < 9; step++) begin
+      real fall_delay;
+      real rise_phase;
+      logic [31:0] written;
+      fall_delay = step < 8 ? 0.05 + 0.5 * step : reg_period - 0.3;
+      rise_phase = 0.05 + 0.5 * ((3 * step + 5) % 8);
+      written = 32'h40 + step;
+      note($sformatf("register-port reset %0.2f ns after reg_ack rose, released %0.2f ns after an edge", fall_delay, rise_phase));
+      acks_before = acks_seen;
+      @(posedge reg_clk);
+      #(reg_skew);
+      reg_raise(1'b1, ADDR_MAX_ITER, written);
+      @(posedge reg_ack);
+      #(fall_delay);
+      reg_rst_n = 1'b0;
+
+      // Check the acknowledge at edge A
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1)
+        error($sformatf("reg_ack rose and reg_rst_n fell %0.2f ns later, and reg_ack is %b at edge A", fall_delay, reg_ack));
+      #(reg_skew);
+      reg_lower();
+      reg_edges(2);
+      @(posedge reg_clk);
+      #(rise_phase);
+      reg_rst_n = 1'b1;
+      expect_no_ack("register-port reset with reg_ack high");
+      if (acks_seen != acks_before + 1)
+        error($sformatf("write acknowledged %0d times around a register-port reset, expected once", acks_seen - acks_before));
+
+      // Check the write and the next access
+      shadow_write(ADDR_MAX_ITER, written);
+      reg_check(ADDR_MAX_ITER, written, "write acknowledged at edge A of a register-port reset");
+    end
 
     // Request raised while the core is in reset
     note("request raised while the core is in reset");
@@ -1697,7 +2030,6 @@ module lastovo_tb;
     note("accesses in the first cycle after a core reset");
     core_reset_assert();
     clk_edges(4);
-    sender_abort = 1'b0;
     present_first_beat(1);
     fork
       begin
@@ -1723,7 +2055,6 @@ module lastovo_tb;
     @(posedge clk);
     #(clk_period * 0.45);
     rst_n = 1'b1;
-    sender_abort = 1'b0;
     reg_raise(1'b1, ADDR_MAX_ITER, 32'h5A);
     expect_one_ack("write raised with the core reset release", value);
     shadow_write(ADDR_MAX_ITER, 32'h5A);
@@ -1763,7 +2094,6 @@ module lastovo_tb;
     core_reset_assert();
     reg_rst_n = 1'b0;
     clk_edges(6);
-    sender_abort = 1'b0;
     present_first_beat(1);
     @(posedge reg_clk);
     #(reg_skew);
@@ -1783,6 +2113,228 @@ module lastovo_tb;
     check_counters("after first_cycle");
   endtask
 
+  // Copy beats of one codeword of the case store into another
+  task automatic copy_beats(input int target, input int target_beat, input int source, input int first, input int count);
+    for (int beat = 0; beat < count; beat++)
+      case_in[target * IN_BEATS + target_beat + beat] = case_in[source * IN_BEATS + first + beat];
+  endtask
+
+  // Clear the beats of a codeword from one beat on
+  task automatic clear_beats(input int word, input int first);
+    for (int beat = first; beat < IN_BEATS; beat++)
+      case_in[word * IN_BEATS + beat] = '0;
+  endtask
+
+  // Give a frame built by the bench the expected payload and status for the reset values
+  task automatic expect_frame(input int word, input string what);
+    model_expect(word, LLR_TABLE_RESET, OFFSET_RESET, MAX_ITER_RESET, GIVE_UP_RESET);
+    if (!case_stat[word][22])
+      error($sformatf("%s: the bench decoder gives no frame error", what));
+  endtask
+
+  // Check the number of payloads after a quiet time
+  task automatic check_payloads(input int expected, input string what);
+    clk_edges(3000);
+    if (words_done != expected)
+      error($sformatf("%s: %0d payloads, expected %0d", what, words_done, expected));
+    if (load_state != 0 || out_valid !== 1'b0)
+      error($sformatf("%s: the block still holds a codeword", what));
+  endtask
+
+  // Reset the core after 200 beats of a codeword and send the beats not taken as the next frame
+  // With go_on the sender keeps offering beat 200 through the reset, so edges A and A + 1 may
+  // take more beats. Otherwise it waits until edge A + 1 has passed.
+  task automatic reset_after_200(input int word, input int next_word, input int slot, input bit go_on);
+    int taken;
+    int payloads;
+    string sender_way;
+    sender_way = "waits for edge A + 1";
+    if (go_on)
+      sender_way = "goes on at once";
+    note($sformatf("core reset after 200 beats of codeword %0d, the sender %s", word, sender_way));
+    if (go_on) begin
+      fork
+        send_word(word, 0);
+        begin
+          wait (load_state == 1 && in_beat >= 200);
+          #(clk_period * 0.5);
+          core_reset_assert();
+        end
+      join
+    end else begin
+      send_beats(word, 0, 199, 1'b0, 0);
+      #(clk_period * 0.5);
+      core_reset_assert();
+      clk_edges(2);
+    end
+    taken = go_on ? sender_taken : 200;
+    if (in_beat != taken)
+      error($sformatf("the sender counts %0d beats of codeword %0d taken, the monitor %0d", taken, word, in_beat));
+    note($sformatf("%0d beats of codeword %0d taken before the reset, the other %0d form the next frame",
+                   taken, word, IN_BEATS - taken));
+
+    // Expect the beats after the reset as one frame cut short
+    copy_beats(slot, 0, word, taken, IN_BEATS - taken);
+    clear_beats(slot, IN_BEATS - taken);
+    case_frame[slot] = 33'(IN_BEATS - 1 - taken);
+    expect_frame(slot, "frame after the core reset");
+
+    // Send the frame from the first beat not taken, then the next codeword
+    present_first_beat(slot);
+    clk_edges(4);
+    core_reset_release();
+    payloads = words_done;
+    send_word(slot, 0);
+    send_word(next_word, 0);
+    wait_words(payloads + 2, word_limit(slot) + word_limit(next_word));
+    check_payloads(payloads + 2, $sformatf("frame after the core reset and codeword %0d", next_word));
+    check_last_status(next_word);
+    check_counters("after the frame cut by the core reset");
+  endtask
+
+  // Run: frame_reset
+  task automatic test_frame_reset();
+    int joined;
+    int tail;
+    int payloads;
+    load_case("workload");
+    check_model();
+    power_on(1'b1);
+
+    // Core reset after 200 beats, the rest of the codeword sent as the next frame
+    reset_after_200(0, 1, case_words, 1'b0);
+    reset_after_200(2, 3, case_words + 1, 1'b1);
+
+    // Codeword 4 given up by the sender after 200 beats, then codeword 5, with no reset
+    // The block ends the first frame at its beat 511, which is beat 311 of codeword 5 without
+    // in_last, and takes the other 200 beats of codeword 5 as a frame of their own.
+    note("sender gives up codeword 4 after 200 beats and sends codeword 5");
+    joined = case_words + 2;
+    tail = case_words + 3;
+    copy_beats(joined, 0, 4, 0, 200);
+    copy_beats(joined, 200, 5, 0, 312);
+    case_frame[joined] = {20'b0, 1'b1, 2'b0, 10'd511};
+    expect_frame(joined, "codeword 4 beats 0 to 199 and codeword 5 beats 0 to 311");
+    copy_beats(tail, 0, 5, 312, 200);
+    clear_beats(tail, 200);
+    case_frame[tail] = 33'd199;
+    expect_frame(tail, "codeword 5 beats 312 to 511");
+    payloads = words_done;
+    send_word(joined, 0);
+    send_word(tail, 0);
+    send_word(6, 0);
+    wait_words(payloads + 3, word_limit(joined) + word_limit(tail) + word_limit(6));
+    check_payloads(payloads + 3, "joined frame, short frame and codeword 6");
+    check_last_status(6);
+    check_counters("after the frames of the sender's restart");
+  endtask
+
+  // Run: ack_reset
+  task automatic test_ack_reset();
+    int window [4];
+    int edges;
+    logic [31:0] value;
+    power_on(1'b1);
+    reg_check(ADDR_ID, ID_VALUE, "first access");
+
+    // Measure the clk cycles from the request to the fall of reg_ack for each hold
+    for (int hold = 1; hold <= 4; hold++) begin
+      int raise_cycle;
+      @(posedge reg_clk);
+      #(reg_skew);
+      raise_cycle = clk_cycle;
+      reg_raise(1'b1, ADDR_MAX_ITER, 32'h80 + hold);
+      reg_wait_ack(1'b1, 300, edges, value);
+      reg_edges(hold);
+      reg_lower();
+      reg_wait_ack(1'b0, 300, edges, value);
+      shadow_write(ADDR_MAX_ITER, 32'h80 + hold);
+      window[hold - 1] = clk_cycle - raise_cycle + 10;
+      note($sformatf("reg_req held %0d reg_clk cycles after reg_ack: reg_ack falls in clk cycle %0d",
+                     hold, clk_cycle - raise_cycle));
+    end
+    check_config_registers("after the handshakes without a reset");
+
+    // Sweep a short core reset over the write and the access after it
+    for (int hold = 1; hold <= 4; hold++) begin
+      int undone;
+      int taken;
+      int lost;
+      undone = 0;
+      taken = 0;
+      lost = 0;
+      for (int width = 2; width <= 4; width++) begin
+        for (int start = 0; start <= window[hold - 1]; start++) begin
+          logic [31:0] written;
+          logic [31:0] id_value;
+          int rises_before;
+          int write_rises;
+          real write_ack_time;
+          real fall_time;
+          real fall_phase;
+          real rise_phase;
+          written = 32'h80 | ((start + 8 * width) & 32'h7F);
+          fall_phase = 0.45 + 0.1 * ((start + width + hold) % 5);
+          rise_phase = 0.1 + 0.2 * ((start + 2 * width) % 5);
+          rises_before = ack_rises;
+          @(posedge reg_clk);
+          #(reg_skew);
+          reg_raise(1'b1, ADDR_MAX_ITER, written);
+          fork
+            begin
+              // Requester, then the next access
+              reg_wait_ack(1'b1, 300, edges, value);
+              reg_edges(hold);
+              reg_lower();
+              reg_wait_ack(1'b0, 300, edges, value);
+              write_rises = ack_rises - rises_before;
+              write_ack_time = ack_rise_time;
+              reg_read(ADDR_ID, id_value);
+            end
+            begin
+              // Core reset pulse
+              repeat (start) @(posedge clk);
+              #(clk_rise_time + clk_period * fall_phase - $realtime);
+              core_reset_assert();
+              fall_time = $realtime;
+              repeat (width - 1) @(posedge clk);
+              core_reset_release_at(rise_phase);
+            end
+          join
+
+          // Check the acknowledges and the access after the write
+          if (write_rises != 1)
+            error($sformatf("hold %0d, reset in clk cycle %0d for %0d cycles: the write got %0d rising edges of reg_ack",
+                            hold, start, width, write_rises));
+          if (id_value !== ID_VALUE)
+            error($sformatf("hold %0d, reset in clk cycle %0d for %0d cycles: ID read after the write returned %h",
+                            hold, start, width, id_value));
+
+          // Check the write against the outcomes allowed
+          reg_read(ADDR_MAX_ITER, value);
+          if (ack_rises - rises_before != 3)
+            error($sformatf("hold %0d, reset in clk cycle %0d for %0d cycles: %0d rising edges of reg_ack for 3 accesses",
+                            hold, start, width, ack_rises - rises_before));
+          if (write_ack_time < fall_time) begin
+            if (value !== MAX_ITER_RESET)
+              error($sformatf("hold %0d, reset in clk cycle %0d for %0d cycles: the write was acknowledged %0.2f ns before rst_n fell and MAX_ITER reads %h, not the reset value",
+                              hold, start, width, fall_time - write_ack_time, value));
+            undone++;
+          end else if (value === written) begin
+            taken++;
+          end else if (value === MAX_ITER_RESET) begin
+            lost++;
+          end else begin
+            error($sformatf("hold %0d, reset in clk cycle %0d for %0d cycles: MAX_ITER reads %h, expected %h or the reset value",
+                            hold, start, width, value, written));
+          end
+        end
+      end
+      note($sformatf("reg_req held %0d cycles: %0d resets, write undone %0d, taken after the reset %0d, lost %0d",
+                     hold, undone + taken + lost, undone, taken, lost));
+    end
+  endtask
+
   // Watchdog
   initial begin
     real limit_ns;
@@ -1791,12 +2343,14 @@ module lastovo_tb;
       "workload": limit_ns = 400000.0;
       "limits": limit_ns = 1500000.0;
       "backpressure": limit_ns = 300000.0;
+      "ack_reset": limit_ns = 1000000.0;
       default: limit_ns = 200000.0;
     endcase
     if (lanes == 8)
       limit_ns = limit_ns * 2.0;
     #(limit_ns * clk_period);
-    $display("ERROR [%0.3f ns] watchdog: run %s did not finish", $realtime, test_name);
+    $display("ERROR [%0.3f ns] watchdog: run %s did not finish, beat %0d of codeword %0d offered, in_ready %b, %0d payloads out",
+             $realtime, test_name, sender_beat, sender_word, in_ready, words_done);
     $display("BENCH FAIL: watchdog");
     $finish;
   end
@@ -1810,14 +2364,17 @@ module lastovo_tb;
     quiet_words = 1'b0;
     sink_mode = 0;
     sink_ready_pct = 100;
-    sender_abort = 1'b0;
     sender_word = 0;
     sender_beat = 0;
     ack_expected = 1'b0;
     acks_seen = 0;
+    ack_rises = 0;
     monitor_on = 1'b0;
-    core_reset_done = 1'b0;
-    port_reset_done = 1'b0;
+    core_sequence = 1'b0;
+    port_sequence = 1'b0;
+    abandon_count = 0;
+    clk_cycle = 0;
+    foreach (fault_count[i]) fault_count[i] = 0;
     expect_codewords = 0;
     expect_failures = 0;
     expect_iterations = 0;
@@ -1855,19 +2412,31 @@ module lastovo_tb;
       "midwrite": test_midwrite();
       "limits": test_limits();
       "core_reset": test_core_reset();
-      "port_reset": test_port_reset();
+      "port_reset": begin
+        test_port_reset();
+        test_ack_reset();
+      end
       "first_cycle": test_first_cycle();
       "mixed_pair": test_mixed_pair();
-      "frame": test_frame();
+      "frame": begin
+        test_frame();
+        test_frame_reset();
+      end
       default: error($sformatf("unknown run %s", test_name));
     endcase
 
     // Let late events show
     clk_edges(50);
+    if (fault_count[FAULT_OFF_EDGE] > 4)
+      error($sformatf("%0d output changes off a rising clock edge in all", fault_count[FAULT_OFF_EDGE]));
+    if (fault_count[FAULT_HANDSHAKE] > 4)
+      error($sformatf("%0d handshake outputs not low in a reset in all", fault_count[FAULT_HANDSHAKE]));
+    if (fault_count[FAULT_STATUS] > 4)
+      error($sformatf("%0d status outputs not 0 after a core reset in all", fault_count[FAULT_STATUS]));
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
     $finish;
   end
 
