@@ -62,8 +62,10 @@ cycle. The beat is held by the sender while ``in_valid`` is high and
 Output stream and status
 ------------------------
 
-The payload is 224 beats of the hard decisions of block columns 0 to 111. It
-leaves at most one beat every two cycles.
+The payload is 224 beats of the hard decisions of block columns 0 to 111. The
+two beats of a block column leave in consecutive cycles while ``out_ready`` is
+high, and the next column follows a few cycles later, once its hard decisions
+are read, so the payload leaves at most one beat every two cycles on average.
 ``out_data`` and ``out_last`` are held while ``out_valid`` is high and
 ``out_ready`` is low. ``out_ready`` may be low for any number of cycles.
 
@@ -189,7 +191,8 @@ synchronizer's registers from just after edge A + 1, and the front end takes
 its reset state at edge A + 3. After the release, ``reg_ack`` stays low until
 the front end has left reset at edge B + 3 and taken a new request.
 ``reg_rst_n`` must be low across at least two rising ``reg_clk`` edges, and at
-power-on for at least four. An access in
+power-on for at least four. As for ``rst_n``, a pulse that is seen, even at one
+edge only, resets the whole front end. An access in
 progress is abandoned, and its ``reg_ack`` can be seen high at edge A + 1 at
 the latest. Whether the access was performed depends on its phase at edge
 A + 3:

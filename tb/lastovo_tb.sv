@@ -1551,10 +1551,98 @@ module lastovo_tb;
     return 1'b0;
   endfunction
 
+  // Assert the core reset across exactly one rising clk edge while a beat is offered
+  // It falls 0.3 of a period after the edge before edge A and rises 0.3 of a period after edge A,
+  // so that the synchronizer samples it low at edge A alone. An input beat is taken at edge A. A
+  // payload beat is stalled by out_ready from edge A to edge A + 2, so that it is still offered
+  // inside the block when the handshakes must stay low.
+  task automatic reset_one_edge(input bit output_side);
+    int mode;
+    forever begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      if (output_side ? out_valid === 1'b1 : (in_valid === 1'b1 && in_ready === 1'b1))
+        break;
+    end
+    mode = sink_mode;
+    if (output_side) begin
+      sink_mode = 2;
+      out_ready = 1'b0;
+    end
+    core_reset_assert();
+
+    // Check the beat at edge A
+    @(posedge clk);
+    if (output_side && out_valid !== 1'b1)
+      error("out_valid fell at edge A of a core reset, while its payload beat was stalled");
+    if (!output_side && (in_valid !== 1'b1 || in_ready !== 1'b1))
+      error("rst_n fell 0.3 of a period after the edge before edge A while an input beat was offered, and it is not taken at edge A");
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+
+    // End the stall after edge A + 2
+    if (output_side) begin
+      repeat (2) @(posedge clk);
+      #(clk_period * 0.3);
+      out_ready = 1'b1;
+      sink_mode = mode;
+    end
+  endtask
+
+  // Assert the register-port reset across exactly one rising reg_clk edge, with reg_req held
+  // The held request is performed again after the reset. The monitor drops the access at edge
+  // A + 2, so the repeated acknowledge is expected only after that edge.
+  task automatic port_reset_one_edge(input string what, output logic [31:0] rdata);
+    reg_rst_n = 1'b0;
+    reg_edges(1);
+    reg_rst_n = 1'b1;
+    reg_edges(2);
+    ack_expected = 1'b1;
+    expect_one_ack(what, rdata);
+  endtask
+
+  // Reset the core in each of count consecutive clk cycles after beat mark of codeword 1
+  // Edge A is offset cycles after the edge that takes beat mark. With cut, beat mark carries in_last
+  // and the resets land while the loader fills the rest of the codeword. Codeword 0 follows each
+  // reset from its beat 0, offered from the release on.
+  task automatic reset_sweep(input int mark, input bit cut, input int count);
+    string where;
+    where = cut ? ", which carries in_last" : "";
+    for (int offset = 1; offset <= count; offset++) begin
+      int held;
+      real rise_phase;
+      held = 2 + offset % 2;
+      rise_phase = 0.1 + 0.2 * (offset % 5);
+      note($sformatf("core reset with edge A %0d cycles after beat %0d%s, held %0d edges",
+                     offset, mark, where, held));
+      fork
+        begin
+          if (cut)
+            send_beats(1, 0, mark, 1'b1, 0);
+          else
+            send_word(1, 0);
+        end
+        begin
+          wait (load_state != 0 && in_beat > mark);
+          repeat (offset - 1) @(posedge clk);
+          #(clk_period * 0.3);
+          core_reset_assert();
+          repeat (held - 1) @(posedge clk);
+          core_reset_release_at(rise_phase);
+        end
+      join
+      send_word(0, 0);
+      wait_words(words_done + 1, word_limit(0));
+      check_last_status(0);
+    end
+  endtask
+
   // Run: core_reset
   task automatic test_core_reset();
     logic [31:0] changed [4];
     logic [7:0] writable [4];
+    logic [31:0] value;
+    int edges;
     load_case("smoke");
     load_timing();
     check_model();
@@ -1702,6 +1790,62 @@ module lastovo_tb;
       check_last_status(1);
       check_counters("decode after a core reset at a random point");
     end
+
+    // Reset across one rising edge during load, with codeword 0 offered at once
+    note("core reset across one rising edge during load");
+    fork
+      send_word(1, 0);
+      begin
+        wait (load_state == 1 && in_beat >= 100);
+        reset_one_edge(1'b0);
+      end
+    join
+    if (sender_taken != in_beat)
+      error($sformatf("one-edge core reset: the sender counts %0d beats taken and the monitor %0d", sender_taken, in_beat));
+    send_word(0, 0);
+    wait_words(words_done + 1, word_limit(0));
+    check_last_status(0);
+    check_counters("decode after a one-edge core reset during load");
+
+    // Reset across one rising edge during unload
+    note("core reset across one rising edge during unload");
+    send_word(1, 0);
+    wait (load_state == 2 && out_beat >= 60);
+    reset_one_edge(1'b1);
+    note($sformatf("%0d payload beats taken before edge A", out_beat));
+    send_word(0, 0);
+    wait_words(words_done + 1, word_limit(0));
+    check_last_status(0);
+    check_counters("decode after a one-edge core reset during unload");
+
+    // Register-port reset across one reg_clk edge while reg_ack is high
+    note("register-port reset across one reg_clk edge while reg_ack is high");
+    @(posedge reg_clk);
+    #(reg_skew);
+    reg_raise(1'b1, ADDR_MAX_ITER, 32'h2A);
+    reg_wait_ack(1'b1, 100, edges, value);
+    port_reset_one_edge("write held through a one-edge register-port reset", value);
+    shadow_write(ADDR_MAX_ITER, 32'h2A);
+    reg_check(ADDR_MAX_ITER, shadow_max_iter, "write held through a one-edge register-port reset");
+
+    // Register-port reset across one reg_clk edge before reg_ack
+    note("register-port reset across one reg_clk edge before reg_ack");
+    @(posedge reg_clk);
+    #(reg_skew);
+    reg_raise(1'b0, ADDR_MAX_ITER, '0);
+    reg_edges(2);
+    port_reset_one_edge("read held through a one-edge register-port reset", value);
+    if (value !== shadow_max_iter)
+      error($sformatf("read held through a one-edge register-port reset returned %h, expected %h", value, shadow_max_iter));
+    apply_cfg(0);
+
+    // Sweep the reset over the boundary of columns 4 and 5, then over the fill of a codeword cut short there
+    // Beat 20, the first of column 5, is taken before column 4 has been issued and waits in the block
+    // for a few cycles, and so does a filler beat. Each reset must drop the beat that waits.
+    reset_sweep(17, 1'b0, 20);
+    check_counters("decode after the sweep over a column boundary");
+    reset_sweep(17, 1'b1, 20);
+    check_counters("decode after the sweep over the fill");
   endtask
 
   // Measure the reg_clk edges from a request to the first edge that sees reg_ack
@@ -2344,6 +2488,7 @@ module lastovo_tb;
       "limits": limit_ns = 1500000.0;
       "backpressure": limit_ns = 300000.0;
       "ack_reset": limit_ns = 1000000.0;
+      "core_reset": limit_ns = 400000.0;
       default: limit_ns = 200000.0;
     endcase
     if (lanes == 8)
