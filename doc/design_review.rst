@@ -131,7 +131,9 @@ after the RTL was written.
      - the floorplan check script on the final placement. At placement (run
        r03) the outline from the scan-swapped netlist is 324.54 x 162.27 um
        at 52.07%, and the check passes. At RTL freeze (run r06) it is
-       325.62 x 162.81 um at 52.00%, and 53.3% after routing.
+       325.62 x 162.81 um at 52.00%, and 53.3% after routing. After the
+       changes of rows R12 and R13 (run r08) it is 326.70 x 163.35 um at
+       52.08%, and 53.4% after routing.
    * - R10
      - At 8 lanes the summary address "block row * 4 + residue / 2" maps block
        row 0, residue 8 and block row 1, residue 0 to the same word.

@@ -410,11 +410,13 @@ fakeram7_256x256 of 33.25 x 84.0 um and eight fakeram7_64x256 of
 comes to ``(18,035 + 9,500) / 0.52 = 52,950 um2``, or about 325 x 163 um. The
 floorplan script computes the exact outline from the scan-swapped netlist.
 
-The RTL was frozen at commit 5001e5b. From its scan-swapped netlist (8,298 um2
-of cells, 18,035 um2 of macros and about 144 um2 of taps at 52% of the core)
-the outline is fixed at a die of 325.62 x 162.81 um (53,014 um2) with a core of
-321.30 x 158.49 um, 2.16 um inside the die on every side. Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 5001e5b and changed after that for rows
+R12 and R13 of the design review (commit 6898fa0). From the scan-swapped
+netlist of the changed RTL (8,521 um2 of cells, 18,035 um2 of macros and about
+145 um2 of taps at 52% of the core) the outline is a die of
+326.70 x 163.35 um (53,366 um2) with a core of 322.38 x 159.03 um, 2.16 um
+inside the die on every side. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 The floorplan follows the summary loop:
 

@@ -65,3 +65,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 8,957 (53,897 cells)
+   * - `r08 <r08_merge_and_resets.rst>`_
+     - whole sign-off run (SIGNOFF PASS), own checks pass
+     - +72.9 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 9,218 (55,913 cells)

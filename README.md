@@ -12,35 +12,38 @@ datapath registers placed in 16 lane slices.
 ![Routed layout](doc/layout.png)
 
 The design signs off: a whole run of the sign-off command on the routed design
-of the frozen RTL gave `SIGNOFF PASS` ([r07](runs/r07_signoff_pass.rst)), and
-the project's own checks (scan shift, four-state reset, floorplan, pins and
-scan chains, slices, SLVT share) pass on the same layout. `signoff/pending` is
-empty.
+gave `SIGNOFF PASS` ([r08](runs/r08_merge_and_resets.rst)), and the project's
+own checks (scan shift, four-state reset, floorplan, pins and scan chains,
+slices, SLVT share) pass on the same layout. `signoff/pending` is empty.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +77.7 ps, TNS 0 | [r07](runs/r07_signoff_pass.rst) |
-| Hold | met at FF, 8 ps uncertainty | hold WNS +8.6 ps | [r07](runs/r07_signoff_pass.rst) |
-| Scan shift at 200 MHz | met | setup WNS +318.0 ps at SS | [r07](runs/r07_signoff_pass.rst) |
-| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r07](runs/r07_signoff_pass.rst) |
-| Size | about 50,000 cells, at most 100,000 | 47,325 cells after synthesis, 53,897 routed (taps, fill and macros left out) | [r07](runs/r07_signoff_pass.rst) |
-| Outline | 2:1, long edge south, 52% utilization | die 325.62 x 162.81 um (53,014 um2), 52.00% at the floorplan | [r07](runs/r07_signoff_pass.rst) |
-| Slices | every slice register in its slice, within 2 um of its site | 12,160 registers, all on their site after routing | [r07](runs/r07_signoff_pass.rst) |
-| SLVT share | at most 32% of cells | 1.6% | [r07](runs/r07_signoff_pass.rst) |
-| Scan | eight chains | 8 chains of 1,729 to 1,730 flops, one lockup latch; all shift in simulation | [r07](runs/r07_signoff_pass.rst) |
-| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r07](runs/r07_signoff_pass.rst) |
-| Static IR drop | at most 2% per rail | 0.39% (estimate: typical-only macro views) | [r07](runs/r07_signoff_pass.rst) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`, own checks pass | [r07](runs/r07_signoff_pass.rst) |
+| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +72.9 ps, TNS 0 | [r08](runs/r08_merge_and_resets.rst) |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +7.1 ps | [r08](runs/r08_merge_and_resets.rst) |
+| Scan shift at 200 MHz | met | setup WNS +258.7 ps at SS | [r08](runs/r08_merge_and_resets.rst) |
+| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r08](runs/r08_merge_and_resets.rst) |
+| Size | about 50,000 cells, at most 100,000 | 48,913 cells after synthesis, 55,913 routed (taps, fill and macros left out) | [r08](runs/r08_merge_and_resets.rst) |
+| Outline | 2:1, long edge south, 52% utilization | die 326.70 x 163.35 um (53,366 um2), 52.08% at the floorplan | [r08](runs/r08_merge_and_resets.rst) |
+| Slices | every slice register in its slice, within 2 um of its site | 12,544 registers, all on their site after routing | [r08](runs/r08_merge_and_resets.rst) |
+| SLVT share | at most 32% of cells | 1.0% | [r08](runs/r08_merge_and_resets.rst) |
+| Scan | eight chains | 8 chains of 1,777 to 1,778 flops, one lockup latch; all shift in simulation | [r08](runs/r08_merge_and_resets.rst) |
+| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r08](runs/r08_merge_and_resets.rst) |
+| Static IR drop | at most 2% per rail | 0.35% (estimate: typical-only macro views) | [r08](runs/r08_merge_and_resets.rst) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`, own checks pass | [r08](runs/r08_merge_and_resets.rst) |
 
 The figures of this table name the run that made them; the run records in
 `runs/` give the details.
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 5001e5b. The figures above were made on it, with
-the flow and checks of commit 323ea2d (the scan-enable tree held from repair).
+The RTL was frozen at commit 5001e5b and changed after that for two faults of
+the design review (rows R12 and R13), at commit 6898fa0: the merge now
+restarts a row's pair when the edge that it names returns, so the second
+minimum can rise again, and both resets are synchronized for assertion as well
+as release, so every handshake output comes from a register. The figures above
+were made on that RTL.
 
 Closed: the specification (`doc/plan.rst`), the interface description
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
@@ -53,13 +56,16 @@ checks.
 
 Open:
 
-* Review row R11: the merge rule that the requirements fix lets a row's
-  second minimum only fall, so decoding stalls at noise levels that a min-sum
-  decoder would correct. The workload case therefore runs at low noise, and
-  the lane's saturation is never reached.
-* Surviving mutant 19 in the lane's prefix adder is not yet answered.
+* Review row R12: the 16-bit row summary keeps one ordinal, so the decoder
+  corrects less noise than offset min-sum that keeps every edge's message. In
+  64 codewords per level (`make frame-errors`), both correct every codeword up
+  to a noise standard deviation of 0.42; at 0.44 the decoder misses 3 and at
+  0.46 it misses 59, against 0 and 8.
 * Power, IR drop and the timing of macro paths are estimates, because the
   SRAM macros have typical-only timing views.
+* Clock insertion delay and skew have no bound in the specification, so no
+  own check holds them; they are reported and judged by the sign-off command's
+  `clocks` check.
 
 ## Building and testing
 
@@ -80,6 +86,7 @@ Other targets:
 |---|---|
 | `make` | synthesis, placement, placed-timing reports, the picture and the checks |
 | `make gen` | regenerates the code tables, the schedule and the test cases |
+| `make frame-errors` | the model's frame error rate against full min-sum (outside CI, about a minute) |
 | `make bench`, `make bench-lanes8`, `make bench-four-state` | the testbench in the two-state and four-state simulators |
 | `make synth`, `make equiv`, `make synth-cells` | synthesis, the equivalence proof, cells by unit |
 | `make place report check` | layout through detailed placement, its reports and checks |
