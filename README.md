@@ -77,7 +77,7 @@ It runs the model and generator tests, the sign-off command's lock, design,
 bench, coverage and mutant checks, the bench at 8 lanes, synthesis, the equivalence
 proof, the layout through detailed placement with the placement and supply
 checks, the floorplan, scan and slice checks, and the early sign-off run on
-the placed design. It takes about 18 minutes on 15 cores. CI runs it through
+the placed design. It takes about 22 minutes on 15 cores. CI runs it through
 `.ci/run`, which first installs the Python packages in `requirements.txt`.
 
 Other targets:
