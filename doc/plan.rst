@@ -406,17 +406,22 @@ Floorplan
 The outline is a 2:1 rectangle with its long edge south, at 52% utilization
 (cells, taps and macros over the core). The macros take 18,035 um2 (two
 fakeram7_256x256 of 33.25 x 84.0 um and eight fakeram7_64x256 of
-33.25 x 46.8 um). With about 9,500 um2 of cells after scan and repair, the core
-comes to ``(18,035 + 9,500) / 0.52 = 52,950 um2``, or about 325 x 163 um. The
-floorplan script computes the exact outline from the scan-swapped netlist.
+33.25 x 46.8 um). The scan-swapped netlist of the RTL as frozen at commit
+6898fa0 holds 8,521 um2 of cells, and a core of 589 rows with taps every
+25 um on alternate rows adds about 145 um2 of taps. The core then comes to
+``(8,521 + 18,035 + 145) / 0.52 = 51,350 um2``. A 2:1 die with the core
+2.16 um inside it on every side, rounded to whole rows of 0.27 um and whole
+sites of 0.054 um, gives a die of 326.70 x 163.35 um (53,366 um2) and a core of
+322.38 x 159.03 um, at 52.08%.
 
-The RTL was first frozen at commit 5001e5b and changed after that for rows
-R12 and R13 of the design review (commit 6898fa0). From the scan-swapped
-netlist of the changed RTL (8,521 um2 of cells, 18,035 um2 of macros and about
-145 um2 of taps at 52% of the core) the outline is a die of
-326.70 x 163.35 um (53,366 um2) with a core of 322.38 x 159.03 um, 2.16 um
-inside the die on every side. Later RTL changes need a reason from a report, a
-review or a failing test.
+These dimensions are fixed in the floorplan settings (``DIE_AREA`` and
+``CORE_AREA`` in ``flow/config.mk``), so a later netlist keeps the outline, the
+pins and the macros where they are. The floorplan script reports the
+utilization that a netlist gives in this outline, and the floorplan check
+fails it outside 51% to 53%. The specification's limits cap the die at
+53,400 um2. The RTL was first frozen at commit 5001e5b and changed after that
+for rows R12 and R13 of the design review (commit 6898fa0). Later RTL changes
+need a reason from a report, a review or a failing test.
 
 The floorplan follows the summary loop:
 

@@ -28,8 +28,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan
+# The outline was fixed at the RTL freeze, so that later netlists keep the
+# pins and macros where they are. The floorplan script reports the utilization
+# that a netlist gives in it, and the floorplan check holds that near 52%.
+export DIE_AREA = 0 0 326.700 163.350
+export CORE_AREA = 2.160 2.160 324.540 161.190
 OUTLINE_UTILIZATION = 52
--include $(FLOW_BUILD)/floorplan/outline.mk
 export FOOTPRINT_TCL = $(FLOW_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
 export MACRO_PLACE_HALO = 2.0 1.0

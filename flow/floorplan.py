@@ -72,23 +72,15 @@ def count_area(modules, top, sizes, classes):
     return totals
 
 
-def choose_core(fixed_area, utilization, tap_area):
-    """Pick the row count whose 2:1 die comes closest to the target utilization.
+def core_utilization(fixed_area, core_width, core_height, tap_area):
+    """Share of the core that cells, macros and taps take.
 
     Taps stagger between neighbouring rows, so a row holds one for every two
     tap distances, and an endcap at each end.
     """
-    best = None
-    for rows in range(100, 2000):
-        core_height = rows * ROW_HEIGHT
-        # A 2:1 die with equal margins has a core twice as wide as high plus two margins.
-        sites = round((2 * core_height + 2 * CORE_MARGIN) / SITE_WIDTH)
-        core_width = sites * SITE_WIDTH
-        taps = rows * (core_width / (2 * TAP_DISTANCE) + 2) * tap_area
-        used = (fixed_area + taps) / (core_width * core_height)
-        if best is None or abs(used - utilization) < abs(best[2] - utilization):
-            best = (rows, sites, used, taps)
-    return best
+    rows = round(core_height / ROW_HEIGHT)
+    taps = rows * (core_width / (2 * TAP_DISTANCE) + 2) * tap_area
+    return (fixed_area + taps) / (core_width * core_height), taps, rows
 
 
 def snap(value, grid, down=True):
@@ -107,6 +99,8 @@ def main():
 
     settings = read_settings(args.config)
     utilization = float(settings["OUTLINE_UTILIZATION"]) / 100
+    die_box = [float(value) for value in settings["DIE_AREA"].split()]
+    core = tuple(float(value) for value in settings["CORE_AREA"].split())
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     out = Path(args.out)
@@ -127,14 +121,19 @@ def main():
     print(f"floorplan: {totals['flops']} flops swapped to scan, cells {cell_area:.1f} um2, "
           f"macros {totals['macros']:.1f} um2")
 
-    # Size the core at the target utilization
+    # Fit the netlist into the fixed outline
+    die_w, die_h = die_box[2] - die_box[0], die_box[3] - die_box[1]
+    core_w, core_h = core[2] - core[0], core[3] - core[1]
+    margins = (core[0] - die_box[0], core[1] - die_box[1], die_box[2] - core[2], die_box[3] - core[3])
+    if any(abs(margin - CORE_MARGIN) > 1e-6 for margin in margins):
+        sys.exit(f"floorplan: core {core} is not {CORE_MARGIN} um inside die {die_box}")
+    for length, step, what in ((core_w, SITE_WIDTH, "width"), (core_h, ROW_HEIGHT, "height")):
+        if abs(length / step - round(length / step)) > 1e-6:
+            sys.exit(f"floorplan: core {what} {length:.3f} um is not a whole number of {step} um steps")
     tap_width, tap_height = sizes["TAPCELL_ASAP7_75t_L"]
-    rows, sites, used, tap_area = choose_core(cell_area + totals["macros"], utilization, tap_width * tap_height)
-    core_w, core_h = sites * SITE_WIDTH, rows * ROW_HEIGHT
-    die_w, die_h = core_w + 2 * CORE_MARGIN, core_h + 2 * CORE_MARGIN
-    core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_w, CORE_MARGIN + core_h)
+    used, tap_area, rows = core_utilization(cell_area + totals["macros"], core_w, core_h, tap_width * tap_height)
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, core {core_w:.3f} x {core_h:.3f} um, "
-          f"{rows} rows, estimated utilization {100 * used:.2f}%")
+          f"{rows} rows, utilization {100 * used:.2f}% (target {100 * utilization:.0f}%)")
 
     # Place the macros
     macros = dict(totals["macro_list"])
@@ -213,10 +212,7 @@ def main():
             tcl.write(f"place_pin -pin_name {{{name}}} -layer M4 -location {{0 {y:.3f}}} -force_to_die_boundary\n")
     print(f"floorplan: {len(south)} south pins at {pitch:.3f} um, {len(west_ports) + len(scan)} west pins")
 
-    # Outline for the flow and the checks
-    (out / "outline.mk").write_text(
-        f"export DIE_AREA = 0 0 {die_w:.3f} {die_h:.3f}\n"
-        f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n")
+    # Outline for the checks
     summary = {
         "die": [0, 0, round(die_w, 3), round(die_h, 3)], "core": [round(v, 3) for v in core],
         "rows": rows, "cell_area": round(cell_area, 3), "macro_area": round(totals["macros"], 3),
@@ -226,7 +222,7 @@ def main():
         "south_pins": south, "west_pins": west_ports + scan,
     }
     (out / "outline.json").write_text(json.dumps(summary, indent=1) + "\n")
-    print(f"floorplan: wrote {out}/outline.mk, macros.tcl, pins.tcl and outline.json")
+    print(f"floorplan: wrote {out}/macros.tcl, pins.tcl and outline.json")
 
 
 if __name__ == "__main__":

@@ -295,10 +295,18 @@ def main():
                f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f}, long edge south")
     same = design.die == floorplan.die and core_box(design) == core_box(floorplan)
     check.item("outline:core", same, "placed die and core match the floorplan's")
+    fixed_die = tuple(float(value) for value in settings["DIE_AREA"].split())
+    fixed_core = tuple(float(value) for value in settings["CORE_AREA"].split())
+    fixed = all(abs(a - b) < 1e-3 for a, b in zip(tuple(design.die) + core_box(design), fixed_die + fixed_core))
+    def corners(box):
+        return " ".join(f"{value:.3f}" for value in box)
+
+    check.item("outline:fixed", fixed, f"die ({corners(design.die)}) and core ({corners(core_box(design))}), "
+               f"settings ({corners(fixed_die)}) and ({corners(fixed_core)})")
     target = float(settings["OUTLINE_UTILIZATION"])
     planned = utilization(floorplan, masters)
-    check.item("utilization:floorplan", abs(planned - target) <= 0.5,
-               f"{planned:.2f}% of the core with scan flops, taps and macros, target {target:.0f}%")
+    check.item("utilization:floorplan", abs(planned - target) <= 1.0,
+               f"{planned:.2f}% of the core with scan flops, taps and macros, target {target:.0f}% within 1 point")
     print(f"INFO utilization:placed: {utilization(design, masters):.2f}% after placement and repair, fill left out")
     unplaced = [name for name, c in design.components.items() if c.status not in ("PLACED", "FIXED", "COVER")]
     check.item("placement:placed", not unplaced, f"{len(unplaced)} unplaced instances")

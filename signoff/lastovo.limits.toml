@@ -97,3 +97,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 1152
+
+# Outline fixed at RTL freeze: 326.70 x 163.35 um, 2:1, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53400
