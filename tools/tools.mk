@@ -14,6 +14,11 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # skew on setup and leaves hold repair more than it can buffer.
 PNR_CTS_ARGS ?= -max_skew 20
 
+# Repair hold only where an end misses the margin. By default the router's hold
+# repair also pads ends that meet the margin narrowly, which put 1,400 buffers at
+# the tree and 1,000 more at global route for 485 and 59 failing ends.
+PNR_HOLD_ARGS ?= -hold_missed_only
+
 # Four-state simulation, with the file list, top and seed filled in by the bench runner
 SIM ?= poppy
 SIM_THREADS ?= 4
@@ -26,3 +31,11 @@ EQUIV_VERSION = $(shell $(EQUIV) --version)
 EQUIV_BUDGET_S ?= 3600
 EQUIV_RUN = $(PYTHON) tools/equiv.py --reference-tool "$(SYNTH) ref" --checker $(EQUIV) \
 	--template tools/equiv_job.yaml --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
+
+# Check that every team tool is installed
+.PHONY: tools-check
+tools-check:
+	@status=0; for command in $(SYNTH) $(PNR_EXE) $(SIM) $(EQUIV); do \
+	  if command -v $$command >/dev/null; then echo "tools: $$command found"; \
+	  else echo "tools: $$command is not installed"; status=1; fi; \
+	done; exit $$status
