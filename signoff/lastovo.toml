@@ -71,8 +71,3 @@ reason = "scan flip-flops are swapped in and the chains stitched during layout, 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from reg_clk to clk flip-flops"
-
-# Registers that the RTL check can't pair by name
-[[retimed]]
-registers = ["u_regport.core_settle"]
-reason = "the RTL as read for this check has no register of that name, so core_ready rests on random cycles, and the equivalence check proves the netlist equal to the RTL"
