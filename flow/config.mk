@@ -69,6 +69,11 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -bu
   $(PNR_CTS_ARGS)
 export HOLD_SLACK_MARGIN = 5
 
+# The router's hold repair policy comes from tools/ as PNR_HOLD_ARGS, for the
+# repair after the tree, the one after global routing and the one on the routed
+# database.
+export PNR_HOLD_ARGS
+
 # Setup repair's last pass may also change the clock tree, after the macros'
 # clock taps have been chosen, so it is left out.
 export SKIP_LAST_GASP = 1

@@ -196,7 +196,7 @@ macro_input_hold_summary "before repair"
 # Repair setup, then hold, at both corners
 repair_timing_helper -setup
 macro_input_hold_summary "after setup repair"
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(PNR_HOLD_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,11 +23,12 @@ LAYOUT_IMAGE ?= $(CURDIR)/doc/layout.png
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
-  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
+  PNR_HOLD_ARGS="$(PNR_HOLD_ARGS)"
 WRITE_DEF = $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 FLOW_SETTINGS = $(PNR_EXE) threads=$(FLOW_THREADS) netlist=$(abspath $(NETLIST)) sdc=$(abspath $(SDC))
 
-.PHONY: netlist floorplan slices place cts groute droute final report picture check flow-clean FORCE
+.PHONY: netlist floorplan slices place cts groute droute eco final report picture check flow-clean FORCE
 
 # Inputs of each stage
 INPUTS_netlist = $(NETLIST) $(SDC) flow/config.mk
@@ -39,9 +40,12 @@ INPUTS_place = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $
   flow/config.mk flow/slice_place.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
 INPUTS_cts = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(SDC) flow/config.mk flow/cts_pre.tcl \
   flow/cts_post.tcl flow/clock_report.tcl
-SETTINGS_cts = $(PNR_CTS_ARGS)
+SETTINGS_cts = $(PNR_CTS_ARGS) $(PNR_HOLD_ARGS)
 INPUTS_groute = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/route_pre.tcl
+SETTINGS_groute = $(PNR_HOLD_ARGS)
 INPUTS_droute = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
+INPUTS_eco = $(FLOW_BUILD)/droute/lastovo.odb $(FLOW_RESULTS)/5_1_grt.sdc $(SDC) flow/config.mk flow/eco.tcl
+SETTINGS_eco = $(PNR_HOLD_ARGS)
 INPUTS_final = $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/3_macro_inputs.txt \
   flow/config.mk flow/layer_rc.tcl flow/report_final.tcl flow/clock_report.tcl
 
@@ -60,7 +64,8 @@ $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/slices/done
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/done
 $(FLOW_BUILD)/groute/inputs.sha: $(FLOW_BUILD)/cts/done
 $(FLOW_BUILD)/droute/inputs.sha: $(FLOW_BUILD)/groute/done
-$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/droute/done
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/droute/done
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/eco/done
 
 netlist: $(FLOW_BUILD)/netlist/done
 floorplan: $(FLOW_BUILD)/floorplan/done
@@ -69,6 +74,7 @@ place: $(FLOW_BUILD)/place/done
 cts: $(FLOW_BUILD)/cts/done
 groute: $(FLOW_BUILD)/groute/done
 droute: $(FLOW_BUILD)/droute/done
+eco: $(FLOW_BUILD)/eco/done
 final: $(FLOW_BUILD)/final/done
 
 # Read the netlist
@@ -124,7 +130,17 @@ $(FLOW_BUILD)/groute/done: $(FLOW_BUILD)/groute/inputs.sha
 $(FLOW_BUILD)/droute/done: $(FLOW_BUILD)/droute/inputs.sha
 	@echo "flow: detailed route"
 	$(STOCK_FLOW) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_BUILD)/droute/lastovo.odb
 	ODB_FILE=$(FLOW_RESULTS)/5_2_route.odb DEF_FILE=$(FLOW_BUILD)/droute/lastovo.def $(WRITE_DEF)
+	touch $@
+
+# Hold repair on the routed wires, for the ends that detailed routing left short
+$(FLOW_BUILD)/eco/done: $(FLOW_BUILD)/eco/inputs.sha
+	@echo "flow: hold repair on the routed database"
+	cp $(FLOW_BUILD)/droute/lastovo.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+	ECO_REPORT_DIR=$(FLOW_BUILD)/eco/reports $(STOCK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_3_eco
+	ODB_FILE=$(FLOW_RESULTS)/5_2_route.odb DEF_FILE=$(FLOW_BUILD)/eco/lastovo.def $(WRITE_DEF)
 	touch $@
 
 # Fill, final database and DEF, extracted timing at both corners, GDS
@@ -162,5 +178,5 @@ check: $(FLOW_BUILD)/place/done
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/netlist $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/slices $(FLOW_BUILD)/place \
-	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/droute $(FLOW_BUILD)/final \
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/droute $(FLOW_BUILD)/eco $(FLOW_BUILD)/final \
 	  $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

@@ -11,3 +11,13 @@ set_global_routing_layer_adjustment M2-M4 0.0
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
+
+# Pass the hold repair policy to the repair after global routing
+# The stock step calls the helper without arguments, so the policy that the
+# tree step uses is added here.
+if { [info procs stock_repair_timing_helper] == "" } {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper { args } {
+    stock_repair_timing_helper {*}$args {*}$::env(PNR_HOLD_ARGS)
+  }
+}
