@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := all
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 10
 CI_OUT ?= build/ci
 
 include tools/tools.mk
@@ -11,7 +11,8 @@ include tools/synth.mk
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff check-final
+.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff release \
+  own-checks check-final
 
 all: synth place report picture check
 
@@ -51,9 +52,25 @@ early: place
 ci: test-model function-signoff bench-lanes8 synth equiv place report check early
 
 # Whole sign-off run and the project's own checks on the routed design
-signoff: all
+# The views are built first, since the sign-off run holds the committed LEF and
+# Liberty equal to them. SIGNOFF_ARGS may add --record.
+signoff: all views
 	status=0; \
-	$(SIGNOFF) run signoff/lastovo.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/lastovo.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Release: the same on one build, with the release bars
+release: all views
+	status=0; \
+	$(SIGNOFF) run signoff/lastovo.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+# The project's own checks on the routed design
+own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \

@@ -180,3 +180,63 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/netlist $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/slices $(FLOW_BUILD)/place \
 	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/droute $(FLOW_BUILD)/eco $(FLOW_BUILD)/final \
 	  $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
+
+# Hand-off views
+
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_WORK ?= $(CURDIR)/build/views_work
+VIEWS_RUN ?= r09
+VIEWS_THREADS ?= 4
+VIEWS_ODB = $(FLOW_BUILD)/final/lastovo.odb
+VIEWS_SDC = $(VIEWS_DIR)/lastovo_func_models.sdc
+VIEWS_FILES = lastovo.gds lastovo.lef lastovo_ss.lib lastovo_ff.lib lastovo_ss.spef lastovo_ff.spef lastovo.v \
+  lastovo_lvs.v lastovo_func.sdc lastovo_shift.sdc lastovo_func_models.sdc pin_order.txt slices.tcl sites.csv \
+  README.rst
+VIEWS_INPUTS = $(VIEWS_ODB) $(FLOW_BUILD)/final/lastovo.gds $(FLOW_BUILD)/slices/slices.tcl \
+  $(FLOW_BUILD)/slices/sites.csv constraints/lastovo_func.sdc constraints/lastovo_shift.sdc flow/pin_order.txt \
+  flow/config.mk flow/views.tcl flow/views_layout.tcl views/README.rst
+VIEWS_SETTINGS = $(PNR_EXE) threads=$(VIEWS_THREADS) run=$(VIEWS_RUN)
+
+# Stock flow for the views, with its logs in the scratch folder
+VIEWS_FLOW = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RUN=$(VIEWS_RUN) VIEWS_ODB=$(VIEWS_ODB) \
+  VIEWS_SDC=$(VIEWS_SDC) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE)
+
+.PHONY: views
+
+# Stamp the content of the final database and of the views' sources
+$(VIEWS_WORK)/inputs.sha: FORCE $(FLOW_BUILD)/final/done
+	@mkdir -p $(@D)
+	@{ echo "$(VIEWS_SETTINGS)"; sha256sum $(VIEWS_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: inputs changed"; fi
+
+# Copies, abstract and netlists, then one session for each corner
+# The models are written from a copy of the functional constraints without
+# set_driving_cell, since the model writer would add the port driver's delay
+# to every arc.
+$(VIEWS_DIR)/SHA256SUMS: $(VIEWS_WORK)/inputs.sha
+	@echo "views: building from $(VIEWS_ODB), layout run $(VIEWS_RUN)"
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/final/lastovo.gds $(VIEWS_DIR)/lastovo.gds
+	cp constraints/lastovo_func.sdc constraints/lastovo_shift.sdc flow/pin_order.txt $(VIEWS_DIR)/
+	cp $(FLOW_BUILD)/slices/slices.tcl $(FLOW_BUILD)/slices/sites.csv $(VIEWS_DIR)/
+	cp views/README.rst $(VIEWS_DIR)/README.rst
+	grep -v '^set_driving_cell' constraints/lastovo_func.sdc > $(VIEWS_SDC)
+	@if grep -n 'set_driving_cell' $(VIEWS_SDC); then echo "views: a driving cell is left in $(VIEWS_SDC)"; exit 1; fi
+	$(VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
+	$(VIEWS_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_ss
+	$(VIEWS_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_ff
+	@for view in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+# List the views
+views: $(VIEWS_DIR)/SHA256SUMS
+	@for view in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	  printf "views: %-24s %11d bytes\n" $$view $$(stat -c %s $(VIEWS_DIR)/$$view); \
+	done
+	@echo "views: all $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"

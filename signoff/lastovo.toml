@@ -71,3 +71,16 @@ reason = "scan flip-flops are swapped in and the chains stitched during layout, 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from reg_clk to clk flip-flops"
+
+# Hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/lastovo.lef"
+built = "build/views/lastovo.lef"
+
+[[rebuilt]]
+committed = "views/lastovo_ss.lib"
+built = "build/views/lastovo_ss.lib"
+
+[[rebuilt]]
+committed = "views/lastovo_ff.lib"
+built = "build/views/lastovo_ff.lib"
