@@ -195,3 +195,65 @@ after the RTL was written.
        ``test=first_cycle``). On the earlier RTL they fail ("in_ready changed
        0.700 ns after the last rising clk edge, rst_n 0"); on the fixed RTL
        all 12 runs pass.
+
+Mutants that no port sequence shows
+-----------------------------------
+
+The sign-off mutant check leaves five mutants that no sequence at the ports
+can tell from the design, whatever the register settings, codewords, stalls
+and resets. The two in the clock gating change only the gated clocks, and the
+clock gate check of the bench runner catches them (Testbench, How it works).
+The other three change no output at all. Each row gives the mutant as the
+check names it and the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port sequence shows it
+   * - ``u_dp.g_group[0].u_cg.enable`` stuck at 1 at pin ``ENA`` of the
+       clock gate cell
+     - The gate of group 0 stays open while the block is idle. The gated
+       registers then load in every idle cycle, but only from stages whose
+       valid bits have cleared during the 16 cycles after the stop, and no
+       summary write, toggle count or write-back takes them. The outputs stay
+       the same, and only the gated clock differs. The bench runner's clock
+       gate check fails on it at edge B + 3 of the power-on reset.
+   * - ``u_sched.gate_tail[3]`` stuck at 1
+     - ``gate_tail`` never reaches 0 or 1, so the enable of every gate stays
+       on from the end of the power-on reset. As above, only the gated clocks
+       differ, and the clock gate check fails at edge B + 4.
+   * - ``upcoming_valid & ~upcoming_code_valid`` stuck at 1 as the load
+       condition of ``u_sched.upcoming_ord``
+     - ``upcoming_ord`` matters only in a cycle that launches a column. A
+       launch needs ``upcoming_code_valid``, which rises one cycle after
+       ``upcoming_valid`` and clears with it, and ``upcoming_column`` changes
+       only at a lookup, which needs ``upcoming_valid`` low. At every launch
+       the register therefore holds ``CODE_ORD[upcoming_column]``, whether it
+       loads once or in every cycle. In other cycles the mutant changes only
+       ``iss_ord`` and ``iss_fresh`` of an issue slot with ``iss_valid`` low,
+       whose merge result no summary write takes (``valid_c[7]``), whose
+       toggles the monitor does not count (``toggle_valid``) and whose lane
+       results no write-back buffer takes (``valid_c5``).
+   * - ``judge`` stuck at 1 as the load condition of ``u_sched.stale``
+     - ``stale`` is read only in ``stale_step``, which is registered into
+       ``verdict_stale`` in the prejudge cycle, and the judgement follows at
+       the next edge. A ``stale`` that takes ``verdict_stale`` in every cycle
+       therefore holds what the design's ``stale`` holds, except from a core
+       reset or the start of a codeword to its first judgement, where the
+       design holds 0 and the mutant the last verdict. That first judgement
+       is the one after load (iteration 0), whose stale step is 0 whatever
+       ``stale`` holds.
+   * - ``u_sched.prefetch_hazard`` stuck at 0
+     - The hazard holds back the prefetch of the upcoming column while that
+       column waits in a write-back buffer, which holds only the running
+       column and the one before it. In decode the upcoming column is the
+       next entry of ``SCHED_COL``, or its first entry after load column 127
+       or after the last column of an iteration. ``SCHED_COL`` names each
+       column once, its first entry (14) is neither 126 nor 127, and its last
+       two entries (74 and 78) differ from it, so the upcoming column is never
+       one that waits, and the hazard never holds while a prefetch is asked.
+       Register settings, stalls and resets change when columns run but not
+       their order. The hazard logic stays for a schedule that brings a
+       column back within two positions.

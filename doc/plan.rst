@@ -370,6 +370,14 @@ Clock gates (a wrapper around the ICG cell, test enable on ``scan_en``) stop
 each lane and each group's rotators and merges while no codeword is loaded or
 decoded. The enable is forced on while the core reset register is set and for 16
 cycles after a stop, so that gated registers reset and their valid bits clear.
+At the ports, edge F is the rising ``clk`` edge that takes the first beat of a
+codeword, and edge P is the first edge at which ``out_valid`` is high for its
+payload, 6 edges after the edge at which the decode stops. Every gated clock
+has a rising edge at each ``clk`` edge from F + 1, at which the first beat is
+written into the lanes, to P + 10, and none from P + 11 to the edge that takes
+the next codeword's first beat. In a core reset, with edges A and B counted as
+in the interface description (Resets), every gated clock runs at edges A + 3
+to B + 2 and stays stopped from B + 3 until the next first beat.
 
 Scan mode ``shift`` runs both clocks at 5.0 ns with ``scan_en`` at 1 and shifts
 eight chains.

@@ -159,11 +159,42 @@ module lastovo_tb;
   int clk_cycle;
 
   // Faults that repeat at every reset
-  localparam int FAULT_KINDS = 3;
+  localparam int FAULT_KINDS = 4;
   localparam int FAULT_OFF_EDGE = 0;
   localparam int FAULT_HANDSHAKE = 1;
   localparam int FAULT_STATUS = 2;
+  localparam int FAULT_GATE = 3;
   int fault_count [FAULT_KINDS];
+
+  // Clock gate rule
+  // Edge F takes the first beat of a codeword and edge P is the first at which its payload beat
+  // is offered. Every gated clock runs at each clk edge from F + 1 to P + 10 and at no edge from
+  // P + 11 to the next F. P comes 6 edges after the edge that stops the decode, so P + 10 ends the
+  // 16 cycles for which the enable stays on after a stop.
+  localparam int GATE_TAIL_EDGES = 10;
+  localparam int GATE_EITHER = 0;
+  localparam int GATE_STOPPED = 1;
+  localparam int GATE_RUNNING = 2;
+  localparam int GATE_UNKNOWN = 0;
+  localparam int GATE_IDLE = 1;
+  localparam int GATE_WORD = 2;
+  localparam int GATE_TAIL = 3;
+  int gate_state;
+  int gate_tail_left;
+  int gate_expect;
+  string gate_edge;
+  string gate_event;
+  int gate_event_edges;
+  bit gate_overlap;
+  bit gate_count_checked;
+
+  // Clock gates as the gate watcher reports them
+  // The project's bench runner binds the watcher to every clock gate cell. The sign-off bench has
+  // no watcher, since it may not reach inside the design, and then leaves the rule unchecked.
+  string gate_names [$];
+  longint unsigned gate_edges [$];
+  real gate_last_edge [$];
+  longint unsigned gate_seen [$];
 
   // Sender and sink state
   int sender_word;
@@ -287,13 +318,18 @@ module lastovo_tb;
     bit low;
     int after_a;
     int after_b;
+    int load_before;
+    bit payload_before;
     clk_cycle++;
+    gate_check_edge();
+    gate_expect = GATE_EITHER;
     if (monitor_on) begin
       status_now = {stat_frame_error, stat_gave_up, stat_converged, stat_unsat, stat_iterations};
       low = rst_n !== 1'b1;
 
       // Count the edges of a core reset from edge A and from edge B
       if (low && (!core_sequence || core_rise_edges > 0)) begin
+        gate_overlap = core_sequence;
         core_sequence = 1'b1;
         core_fall_edges = 0;
         core_rise_edges = 0;
@@ -309,6 +345,9 @@ module lastovo_tb;
       end
       after_a = core_fall_edges - int'(core_fall_late);
       after_b = core_rise_edges - int'(core_rise_late);
+      gate_expect_edge(after_a, after_b);
+      load_before = load_state;
+      payload_before = payload_seen;
 
       if (!core_sequence) begin
         follow_streams(1'b1, status_now);
@@ -350,8 +389,124 @@ module lastovo_tb;
           status_prev = '0;
         end
       end
+
+      gate_follow_edge(after_a, after_b, load_before, payload_before);
     end
   end
+
+  // Decide what the gated clocks must do at this rising clk edge
+  // The core reset register is set from edge A + 2 to edge B + 2, so every gate runs at edges A + 3
+  // to B + 2. Edges that a late fall or rise leaves in doubt, and the first edges of a reset that
+  // starts again before the last one has ended, are not checked.
+  task automatic gate_expect_edge(input int after_a, input int after_b);
+    int stream_expect;
+    case (gate_state)
+      GATE_IDLE: stream_expect = GATE_STOPPED;
+      GATE_WORD, GATE_TAIL: stream_expect = GATE_RUNNING;
+      default: stream_expect = GATE_EITHER;
+    endcase
+    gate_edge = $sformatf("edge %s + %0d", gate_event, gate_event_edges + 1);
+    if (!core_sequence) begin
+      gate_expect = stream_expect;
+    end else begin
+      if (after_a >= 1)
+        gate_edge = {reset_edge_name(after_a, after_b), " of a core reset"};
+      if (after_b >= 4)
+        gate_expect = GATE_STOPPED;
+      else if (after_a >= 4)
+        gate_expect = after_b == 3 && core_rise_late ? GATE_EITHER : GATE_RUNNING;
+      else if (core_power_on || gate_overlap || (after_a == 3 && core_fall_late))
+        gate_expect = GATE_EITHER;
+      else
+        gate_expect = stream_expect;
+    end
+  endtask
+
+  // Move the gate rule on by the transfers of this edge
+  task automatic gate_follow_edge(input int after_a, input int after_b, input int load_before, input bit payload_before);
+    gate_event_edges++;
+    if (gate_state == GATE_TAIL) begin
+      gate_tail_left--;
+      if (gate_tail_left == 0)
+        gate_state = GATE_IDLE;
+    end
+    if (load_before == 0 && load_state != 0) begin
+      gate_state = GATE_WORD;
+      gate_event = "F";
+      gate_event_edges = 0;
+    end
+    if (!payload_before && payload_seen) begin
+      gate_state = GATE_TAIL;
+      gate_tail_left = GATE_TAIL_EDGES;
+      gate_event = "P";
+      gate_event_edges = 0;
+    end
+
+    // Stop the gates after a core reset until the next first beat
+    if (core_sequence && after_a >= 4) begin
+      gate_state = GATE_IDLE;
+      gate_overlap = 1'b0;
+      gate_event = "B";
+      gate_event_edges = after_b - 1;
+    end
+  endtask
+
+  // Name a clock gate by its instance
+  function automatic string gate_name(input int number);
+    string path;
+    path = gate_names[number];
+    for (int i = path.len() - 1; i > 0; i--)
+      if (path[i] == ".")
+        return path.substr(0, i - 1);
+    return path;
+  endfunction
+
+  // Check the gated clocks at the rising clk edge before this one
+  // The check runs in the monitor, because Verilator can miss a falling clk edge at which a delayed
+  // process resumes, as a reset released at half a period does. An edge that the watcher has
+  // already counted at this time belongs to this edge, not the one before.
+  task automatic gate_check_edge();
+    longint unsigned count;
+    int running;
+    int stopped;
+    string listed;
+    if (monitor_on && !gate_count_checked) begin
+      gate_count_checked = 1'b1;
+      if (gate_names.size() != 0 && gate_names.size() != lanes + 4)
+        error($sformatf("the gate watcher found %0d clock gates, expected one a lane and one a row group, %0d in all",
+                        gate_names.size(), lanes + 4));
+    end
+    while (gate_seen.size() < gate_edges.size())
+      gate_seen.push_back(0);
+    running = 0;
+    stopped = 0;
+    listed = "";
+    foreach (gate_seen[i]) begin
+      count = gate_edges[i] - gate_seen[i];
+      if (count != 0 && gate_last_edge[i] == clk_rise_time)
+        count--;
+      gate_seen[i] += count;
+      if ((gate_expect == GATE_RUNNING && count != 1) || (gate_expect == GATE_STOPPED && count != 0)) begin
+        if (listed == "")
+          listed = gate_name(i);
+        if (count == 0)
+          stopped++;
+        else
+          running++;
+      end
+    end
+    if (listed != "") begin
+      if (gate_expect == GATE_STOPPED)
+        repeated_fault(FAULT_GATE, $sformatf("gated clocks at %s, expected stopped: %0d running, the first %s",
+                                             gate_edge, running, listed));
+      else if (running == 0)
+        repeated_fault(FAULT_GATE, $sformatf("gated clocks at %s, expected running: %0d stopped, the first %s",
+                                             gate_edge, stopped, listed));
+      else
+        repeated_fault(FAULT_GATE, $sformatf("gated clocks at %s, expected running: %0d stopped and %0d with more than one edge, the first %s",
+                                             gate_edge, stopped, running, listed));
+    end
+  endtask
 
   // Name a rising edge of a reset sequence, counted from its edge A (1) and edge B (1)
   function automatic string reset_edge_name(input int after_a, input int after_b);
@@ -2517,6 +2672,12 @@ module lastovo_tb;
     monitor_on = 1'b0;
     core_sequence = 1'b0;
     port_sequence = 1'b0;
+    gate_state = GATE_UNKNOWN;
+    gate_expect = GATE_EITHER;
+    gate_event = "F";
+    gate_event_edges = 0;
+    gate_overlap = 1'b0;
+    gate_count_checked = 1'b0;
     abandon_count = 0;
     clk_cycle = 0;
     foreach (fault_count[i]) fault_count[i] = 0;
@@ -2578,6 +2739,12 @@ module lastovo_tb;
       error($sformatf("%0d handshake outputs not low in a reset in all", fault_count[FAULT_HANDSHAKE]));
     if (fault_count[FAULT_STATUS] > 4)
       error($sformatf("%0d status outputs not 0 after a core reset in all", fault_count[FAULT_STATUS]));
+    if (fault_count[FAULT_GATE] > 4)
+      error($sformatf("%0d clk edges at which a gated clock broke the clock gate rule in all", fault_count[FAULT_GATE]));
+    if (gate_names.size() == 0)
+      $display("clock gate rule not checked: this build has no gate watcher");
+    else
+      $display("clock gate rule checked on %0d gates", gate_names.size());
     if (errors == 0)
       $display("BENCH PASS");
     else
