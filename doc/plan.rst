@@ -468,6 +468,27 @@ typical-only view) at FF without a hold buffer on most of their 2,644 pins.
 One level, as first planned, still left 343 macro inputs under the hold margin
 (run r05).
 
+The routed trees of run r09 deliver the clocks as below, from the clock pin
+to the register or macro clock pins, with the parasitics extracted from the
+routed layout. FF is read with the early derate (0.95) and SS with the late
+one (1.05). Budget the block's clock at the top from the mean, and allow for
+the spread from the minimum to the maximum.
+
+=========== ========== ====== =================== ===================
+Clock       Pins       Count  FF min, mean, max   SS min, mean, max
+=========== ========== ====== =================== ===================
+``clk``     registers  14,140 164.5, 173.8, 185.2 313.3, 335.0, 365.8
+``clk``     macros     10     123.9, 142.4, 156.7 226.6, 268.0, 298.8
+``reg_clk`` registers  89     73.5, 75.9, 77.9    145.8, 149.2, 150.9
+=========== ========== ====== =================== ===================
+
+All figures are in ps. The registers of ``clk`` spread over 20.7 ps at FF and
+52.5 ps at SS, and the macros take their clock 31 to 67 ps ahead of the
+registers' mean, as the taps above intend. The sign-off command's clock check
+of the same layout reads the mean clock arrival at the registers as
+189.0 ps at FF, 233.0 ps at TT and 311.7 ps at SS for ``clk``, and 81.0 ps,
+101.5 ps and 138.0 ps for ``reg_clk``, with a skew of 47.3 ps.
+
 The flip-flops are swapped for scan flip-flops after the floorplan and
 stitched by location into eight chains after a first global placement,
 because the flow's own scan commands fail on ASAP7. The scan flip-flop has
