@@ -41,6 +41,9 @@ def design_files(design, lanes, folder):
 
 def bench_files(design):
     models = sorted((ROOT / "tb" / "macros").glob("*.sv")) + sorted((ROOT / "tb" / "models").glob("*.sv"))
+
+    # Add the clock gate watcher, which the sign-off command's bench may not bind
+    models.append(ROOT / "tb" / "gate_watch.sv")
     own = [ROOT / name for name in design["bench"]["files"]]
     return [path for path in models if path not in own] + own
 
