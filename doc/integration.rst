@@ -5,8 +5,8 @@ Lastovo-LDPC decodes the codewords of the SSD controller that failed hard
 decoding. It takes 3-bit soft reads of one 16,384-bit codeword on a 96-bit
 input stream, decodes it with column-layered offset min-sum, and returns the
 1,792-byte payload on a 64-bit output stream with a status. The block
-``lastovo`` is hardened flat on ASAP7 at 1.0 GHz, with 55,913 placed cells
-(run r08, taps, fill and macros left out) and ten fakeram7 SRAM macros in a die of
+``lastovo`` is hardened flat on ASAP7 at 1.0 GHz, with 54,282 placed cells
+(run r09, taps, fill and macros left out) and ten fakeram7 SRAM macros in a die of
 326.70 x 163.35 um. These notes are for you if you place the block in the
 chip and connect its clocks, resets, supplies, registers and scan. The
 behaviour at the ports is specified in the Lastovo-LDPC interface
@@ -14,7 +14,7 @@ description, and the architecture in the Lastovo-LDPC decoder
 specification.
 
 The views described here are those of layout run r09, which their headers
-name. The last whole sign-off run, r08, gave ``SIGNOFF PASS``. Figures that
+name. The whole sign-off run r09, from a clean checkout, gave ``SIGNOFF PASS``. Figures that
 rest on the macros' typical-only models are marked as estimates.
 
 Instantiating the block
@@ -329,12 +329,13 @@ Figure                                     Value
 ========================================== ================================
 Specification's limit, each rail           2% (14 mV of the 0.70 V typical
                                            supply at which it is analysed)
-Block's static drop (estimate, run r08)    0.35%
+Block's static drop, ``VDD`` (run r09)     0.349% (2.44 mV), estimate
+Block's static drop, ``VSS`` (run r09)     0.350% (2.45 mV), estimate
 Left to the chip grid, each rail           1.65%, from the supply to the
                                            block's M9 pins
-Block's static drop on each rail           (figure from the release run)
-Block's power (estimate, run r08)          90.3 mW in the sustained workload
-Block's power and supply current           (figure from the release run)
+Block's power (run r09)                    90.2 mW at TT in the sustained
+                                           workload, estimate
+Block's supply current (run r09)           about 129 mA at 0.70 V
 ========================================== ================================
 
 The chip grid must therefore deliver the block's current to all 60 M9 pins
@@ -555,7 +556,7 @@ Shift mode                ``scan_en`` at 1, ``clk`` and ``reg_clk`` both at
                           5.0 ns (200 MHz), from the tester and in step
 Port budgets in shift     2.0 ns (40% of the period) on every port but the
                           resets
-Shift setup slack at SS   +258.7 ps (run r08)
+Shift setup slack at SS   +262.7 ps (run r09)
 ========================= ====================================================
 
 ``scan_en`` is also the test enable of the block's clock gates, so every
@@ -600,7 +601,7 @@ These limits are known and open:
   about one beat every other cycle, so a load takes about 1,245 cycles when
   the buffer manager never stalls, and the payload leaves at most one beat
   every two cycles on average. An iteration took 1,085 cycles on average in
-  the sustained workload of run r08.
+  the sustained workload of run r09.
 * The specification gives the clock insertion delay and skew no bound of its
   own. They are judged by the sign-off command's clock check only.
 * Hold at the stream data inputs needs a port driver at least as slow as the

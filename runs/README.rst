@@ -73,3 +73,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,218 (55,913 cells)
+   * - `r09 <r09_hold_and_outline.rst>`_
+     - whole sign-off run from a clean checkout (SIGNOFF PASS), own checks pass after a fix to the reset check's file list
+     - +90.8 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 9,082 (54,282 cells)

@@ -11,27 +11,32 @@ datapath registers placed in 16 lane slices.
 
 ![Routed layout](doc/layout.png)
 
-The design signs off: a whole run of the sign-off command on the routed design
-gave `SIGNOFF PASS` ([r08](runs/r08_merge_and_resets.rst)), and the project's
-own checks (scan shift, four-state reset, floorplan, pins and scan chains,
-slices, SLVT share) pass on the same layout. `signoff/pending` is empty.
+The design signs off: a whole run of the sign-off command from a clean
+checkout (`make signoff`) gave `SIGNOFF PASS`
+([r09](runs/r09_hold_and_outline.rst)), and the project's own checks (scan
+shift, four-state reset, floorplan, pins and scan chains, slices, SLVT share)
+pass on the same layout. In that run the four-state reset check failed to
+compile its RTL run, because it took the bench's clock-gate watcher for a
+cell model; the watcher was moved and the check passed on the same layout.
+`signoff/pending` is empty.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +72.9 ps, TNS 0 | [r08](runs/r08_merge_and_resets.rst) |
-| Hold | met at FF, 8 ps uncertainty | hold WNS +7.1 ps | [r08](runs/r08_merge_and_resets.rst) |
-| Scan shift at 200 MHz | met | setup WNS +258.7 ps at SS | [r08](runs/r08_merge_and_resets.rst) |
-| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r08](runs/r08_merge_and_resets.rst) |
-| Size | about 50,000 cells, at most 100,000 | 48,913 cells after synthesis, 55,913 routed (taps, fill and macros left out) | [r08](runs/r08_merge_and_resets.rst) |
-| Outline | 2:1, long edge south, 52% utilization | die 326.70 x 163.35 um (53,366 um2), 52.08% at the floorplan | [r08](runs/r08_merge_and_resets.rst) |
-| Slices | every slice register in its slice, within 2 um of its site | 12,544 registers, all on their site after routing | [r08](runs/r08_merge_and_resets.rst) |
-| SLVT share | at most 32% of cells | 1.0% | [r08](runs/r08_merge_and_resets.rst) |
-| Scan | eight chains | 8 chains of 1,777 to 1,778 flops, one lockup latch; all shift in simulation | [r08](runs/r08_merge_and_resets.rst) |
-| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r08](runs/r08_merge_and_resets.rst) |
-| Static IR drop | at most 2% per rail | 0.35% (estimate: typical-only macro views) | [r08](runs/r08_merge_and_resets.rst) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`, own checks pass | [r08](runs/r08_merge_and_resets.rst) |
+| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +90.8 ps, TNS 0 | [r09](runs/r09_hold_and_outline.rst) |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +3.0 ps | [r09](runs/r09_hold_and_outline.rst) |
+| Scan shift at 200 MHz | met | setup WNS +262.7 ps at SS | [r09](runs/r09_hold_and_outline.rst) |
+| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r09](runs/r09_hold_and_outline.rst) |
+| Size | about 50,000 cells, at most 100,000 | 48,913 cells after synthesis, 54,282 routed (taps, fill and macros left out) | [r09](runs/r09_hold_and_outline.rst) |
+| Outline | 2:1, long edge south, 52% utilization, die at most 53,400 um2 | die 326.70 x 163.35 um (53,366 um2), fixed in the floorplan settings, 52.08% at the floorplan | [r09](runs/r09_hold_and_outline.rst) |
+| Slices | every slice register in its slice, within 2 um of its site | 12,544 registers, all on their site after routing | [r09](runs/r09_hold_and_outline.rst) |
+| SLVT share | at most 32% of cells | 1.3% | [r09](runs/r09_hold_and_outline.rst) |
+| Scan | eight chains | 8 chains of 1,777 to 1,778 flops, one lockup latch; all shift in simulation | [r09](runs/r09_hold_and_outline.rst) |
+| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r09](runs/r09_hold_and_outline.rst) |
+| Static IR drop | at most 2% per rail | 0.35% (estimate: typical-only macro views) | [r09](runs/r09_hold_and_outline.rst) |
+| Power | none given | 90.2 mW in the sustained workload (estimate) | [r09](runs/r09_hold_and_outline.rst) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`, own checks pass | [r09](runs/r09_hold_and_outline.rst) |
 
 The figures of this table name the run that made them; the run records in
 `runs/` give the details.
@@ -42,17 +47,21 @@ The RTL was frozen at commit 5001e5b and changed after that for two faults of
 the design review (rows R12 and R13), at commit 6898fa0: the merge now
 restarts a row's pair when the edge that it names returns, so the second
 minimum can rise again, and both resets are synchronized for assertion as well
-as release, so every handshake output comes from a register. The figures above
-were made on that RTL.
+as release, so every handshake output comes from a register. The outline of
+that RTL is fixed in the floorplan settings. Hold is repaired only where it
+is missed, which took the routed design from 2,417 hold buffers to 810, and a
+scripted stage mends the last misses on the routed database.
 
 Closed: the specification (`doc/plan.rst`), the interface description
-(`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-generated code, schedule and reference model, the RTL at full size at 16 and 8
-lanes, the testbench (12 runs in both simulators and at both lane counts, 100%
-line and branch coverage, mutant bars met), the constraints of both modes,
-synthesis with an equivalence proof, and the layout from floorplan to a
-routed, filled GDS that passes the sign-off command and the project's own
-checks.
+(`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
+design review table (`doc/design_review.rst`), the generated code, schedule
+and reference model, the RTL at full size at 16 and 8 lanes, the testbench
+(12 runs in both simulators and at both lane counts, 100% line and branch
+coverage, mutant bars met, clock gating checked by the bench runner), the
+constraints of both modes, synthesis with an equivalence proof, the layout
+from floorplan to a routed, filled GDS that passes the sign-off command and
+the project's own checks, and the hand-off views (`make views`), whose
+abstract and timing models are committed in `views/`.
 
 Open:
 
@@ -62,10 +71,12 @@ Open:
   to a noise standard deviation of 0.42; at 0.44 the decoder misses 3 and at
   0.46 it misses 59, against 0 and 8.
 * Power, IR drop and the timing of macro paths are estimates, because the
-  SRAM macros have typical-only timing views.
-* Clock insertion delay and skew have no bound in the specification, so no
-  own check holds them; they are reported and judged by the sign-off command's
-  `clocks` check.
+  SRAM macros have typical-only timing views. The timing models' clock to
+  output arcs carry no derate.
+* Hold at FF is met by 3.0 ps, at a stream input port.
+* The sign-off command refuses the clock-gate watcher in its bench, so its
+  runs leave the gating rule unchecked, and two gating mutants survive its
+  mutant check. The project's bench runner checks the rule.
 
 ## Building and testing
 
@@ -78,7 +89,9 @@ bench, coverage and mutant checks, the bench at 8 lanes, synthesis, the equivale
 proof, the layout through detailed placement with the placement and supply
 checks, the floorplan, scan and slice checks, and the early sign-off run on
 the placed design. It takes about 22 minutes on 15 cores. CI runs it through
-`.ci/run`, which first installs the Python packages in `requirements.txt`.
+`.ci/run`, which first installs the system packages that are missing (make,
+g++, Verilator, Python, pip) with apt-get, checks the sign-off command and the
+team tools, and installs the Python packages in `requirements.txt`.
 
 Other targets:
 
@@ -91,7 +104,9 @@ Other targets:
 | `make synth`, `make equiv`, `make synth-cells` | synthesis, the equivalence proof, cells by unit |
 | `make place report check` | layout through detailed placement, its reports and checks |
 | `make early` | the sign-off command's early run on the placed design |
-| `make signoff` | a whole sign-off run |
+| `make views` | the hand-off views in `build/views/` from the final layout |
+| `make signoff` | the layout, the views, a whole sign-off run and the project's own checks |
+| `make release` | the same with the sign-off command's release bars |
 
 Build products go to `build/`, which can be a link to a cache folder.
 
@@ -109,7 +124,7 @@ live in `tools/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, layout picture |
+| `doc/` | specification, interface, integration notes, design review, layout picture |
 | `rtl/` | SystemVerilog RTL, one module per file, and the generated code and schedule packages |
 | `model/` | bit-exact reference model and the generated tables |
 | `scripts/` | generators, bench runner, cell count and layout checks |
@@ -120,3 +135,4 @@ live in `tools/`.
 | `tools/` | tool layer: make include, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and their records |
+| `views/` | committed abstract and timing models of the block, generated by `make views` |
