@@ -162,11 +162,12 @@ report: $(FLOW_BUILD)/place/done
 
 # Layout picture
 # The viewer needs a wide picture to draw the cells; it is then scaled down.
+# The PNG's date chunks are left out, so a rebuild leaves the committed picture as it is.
 picture: $(FLOW_BUILD)/final/done
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final/lastovo.def \
 	  LAYOUT_IMAGE=$(FLOW_BUILD)/final/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(VIEWER) -no_init -exit flow/layout_image.tcl
-	convert $(FLOW_BUILD)/final/layout.png -resize 1000x -colors 24 $(LAYOUT_IMAGE)
+	convert $(FLOW_BUILD)/final/layout.png -resize 1000x -colors 24 -define png:exclude-chunks=date,time $(LAYOUT_IMAGE)
 
 # Floorplan, scan and slice checks
 check: $(FLOW_BUILD)/place/done
