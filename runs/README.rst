@@ -81,3 +81,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082 (54,282 cells)
+   * - `r10 <r10_release_1_0.rst>`_
+     - release 1.0: whole sign-off run with the release bars from a clean checkout (SIGNOFF PASS), own checks and views
+     - +90.8 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 9,082 (54,282 cells)

@@ -11,32 +11,43 @@ datapath registers placed in 16 lane slices.
 
 ![Routed layout](doc/layout.png)
 
-The design signs off: a whole run of the sign-off command from a clean
-checkout (`make signoff`) gave `SIGNOFF PASS`
-([r09](runs/r09_hold_and_outline.rst)), and the project's own checks (scan
-shift, four-state reset, floorplan, pins and scan chains, slices, SLVT share)
-pass on the same layout. In that run the four-state reset check failed to
-compile its RTL run, because it took the bench's clock-gate watcher for a
-cell model; the watcher was moved and the check passed on the same layout.
-`signoff/pending` is empty.
+## Release 1.0
+
+Release 1.0 is signed off at commit fe0fdf6. `make release` on a fresh clone
+of that commit, with an empty build folder, ran the layout, the whole
+sign-off run with the release bars, the project's own checks and the views on
+one build: `SIGNOFF PASS` with nothing pending, and every own check passed
+([r10](runs/r10_release_1_0.rst)). The tag `v1.0` marks the commit that
+records it; the commits after fe0fdf6 change only the records, this README,
+the tools' notes and the picture's PNG date chunks.
+
+Chip integration takes the block as views. `make views` builds them into
+`build/views/` from the final layout: the merged GDS, the abstract, timing
+models at SS and FF, SPEF at both corners, the netlists for LVS and for
+simulation, the signed-off SDCs, the pin order and the slice script. The
+abstract and both models are also committed in `views/`, and the sign-off
+run holds them equal to the built ones. The integration notes
+(`doc/integration.rst`) tell the chip team how to instantiate, clock, reset,
+program, power, route over and scan the block.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +90.8 ps, TNS 0 | [r09](runs/r09_hold_and_outline.rst) |
-| Hold | met at FF, 8 ps uncertainty | hold WNS +3.0 ps | [r09](runs/r09_hold_and_outline.rst) |
-| Scan shift at 200 MHz | met | setup WNS +262.7 ps at SS | [r09](runs/r09_hold_and_outline.rst) |
-| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r09](runs/r09_hold_and_outline.rst) |
-| Size | about 50,000 cells, at most 100,000 | 48,913 cells after synthesis, 54,282 routed (taps, fill and macros left out) | [r09](runs/r09_hold_and_outline.rst) |
-| Outline | 2:1, long edge south, 52% utilization, die at most 53,400 um2 | die 326.70 x 163.35 um (53,366 um2), fixed in the floorplan settings, 52.08% at the floorplan | [r09](runs/r09_hold_and_outline.rst) |
-| Slices | every slice register in its slice, within 2 um of its site | 12,544 registers, all on their site after routing | [r09](runs/r09_hold_and_outline.rst) |
-| SLVT share | at most 32% of cells | 1.3% | [r09](runs/r09_hold_and_outline.rst) |
-| Scan | eight chains | 8 chains of 1,777 to 1,778 flops, one lockup latch; all shift in simulation | [r09](runs/r09_hold_and_outline.rst) |
-| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r09](runs/r09_hold_and_outline.rst) |
-| Static IR drop | at most 2% per rail | 0.35% (estimate: typical-only macro views) | [r09](runs/r09_hold_and_outline.rst) |
-| Power | none given | 90.2 mW in the sustained workload (estimate) | [r09](runs/r09_hold_and_outline.rst) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`, own checks pass | [r09](runs/r09_hold_and_outline.rst) |
+| Core clock | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | setup WNS +90.8 ps, TNS 0 | [r10](runs/r10_release_1_0.rst) |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +3.0 ps | [r10](runs/r10_release_1_0.rst) |
+| Scan shift at 200 MHz | met | setup WNS +262.7 ps at SS | [r10](runs/r10_release_1_0.rst) |
+| Iteration time | at most 1,152 cycles | 1,085 cycles (`FIGURE iteration_cycles 1085`) | bench run `test=workload`, [r10](runs/r10_release_1_0.rst) |
+| Size | about 50,000 cells, at most 100,000 | 48,913 cells after synthesis, 54,282 routed (taps, fill and macros left out) | [r10](runs/r10_release_1_0.rst) |
+| Outline | 2:1, long edge south, 52% utilization, die at most 53,400 um2 | die 326.70 x 163.35 um (53,366 um2), fixed in the floorplan settings, 52.07% at the floorplan | [r10](runs/r10_release_1_0.rst) |
+| Slices | every slice register in its slice, within 2 um of its site | 12,544 registers, all on their site after routing | [r10](runs/r10_release_1_0.rst) |
+| SLVT share | at most 32% of cells | 1.3% | [r10](runs/r10_release_1_0.rst) |
+| Scan | eight chains | 8 chains of 1,777 to 1,778 flops, one lockup latch; all shift in simulation | [r10](runs/r10_release_1_0.rst) |
+| Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | [r10](runs/r10_release_1_0.rst) |
+| Static IR drop | at most 2% per rail | 0.35% (estimate: typical-only macro views) | [r10](runs/r10_release_1_0.rst) |
+| Power | none given | 90.2 mW in the sustained workload (estimate) | [r10](runs/r10_release_1_0.rst) |
+| Port budgets | the specification's port delays | all met in sign-off; the models' margins are in the integration notes | [r10](runs/r10_release_1_0.rst) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars, own checks pass | [r10](runs/r10_release_1_0.rst) |
 
 The figures of this table name the run that made them; the run records in
 `runs/` give the details.
@@ -72,8 +83,11 @@ Open:
   0.46 it misses 59, against 0 and 8.
 * Power, IR drop and the timing of macro paths are estimates, because the
   SRAM macros have typical-only timing views. The timing models' clock to
-  output arcs carry no derate.
-* Hold at FF is met by 3.0 ps, at a stream input port.
+  output arcs carry no derate. No chip-level run has used the views yet.
+* Hold at FF is met by 3.0 ps, at a stream input port. In the timing
+  models, which take the ports as driven with no delay, hold at the stream
+  data inputs misses by up to 8.1 ps at FF; with the specification's port
+  driver it is met by 5.5 ps.
 * The sign-off command refuses the clock-gate watcher in its bench, so its
   runs leave the gating rule unchecked, and two gating mutants survive its
   mutant check. The project's bench runner checks the rule.
@@ -88,7 +102,7 @@ It runs the model and generator tests, the sign-off command's lock, design,
 bench, coverage and mutant checks, the bench at 8 lanes, synthesis, the equivalence
 proof, the layout through detailed placement with the placement and supply
 checks, the floorplan, scan and slice checks, and the early sign-off run on
-the placed design. It takes about 22 minutes on 15 cores. CI runs it through
+the placed design. It took 13 minutes on 15 cores at commit fe0fdf6. CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
