@@ -89,3 +89,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082 (54,282 cells)
+   * - `r11 <r11_signoff_at_v1_0.rst>`_
+     - make signoff at v1.0 from a clean checkout (SIGNOFF PASS), every own check passes
+     - +90.8 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 9,082 (54,282 cells)
