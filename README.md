@@ -19,7 +19,9 @@ sign-off run with the release bars, the project's own checks and the views on
 one build: `SIGNOFF PASS` with nothing pending, and every own check passed
 ([r10](runs/r10_release_1_0.rst)). The tag `v1.0` marks the commit that
 records it; the commits after fe0fdf6 change only the records, this README,
-the tools' notes and the picture's PNG date chunks.
+the tools' notes and the picture's PNG date chunks. `make signoff` on a fresh
+clone of `v1.0` gave `SIGNOFF PASS` as well, with every own check passing
+and the checkout left unmodified ([r11](runs/r11_signoff_at_v1_0.rst)).
 
 Chip integration takes the block as views. `make views` builds them into
 `build/views/` from the final layout: the merged GDS, the abstract, timing
