@@ -112,12 +112,31 @@ Address Name            Type Reset          Contents
 0x0B    ``DEC_CYCLES``  RO   0              decode cycles, summed over decodes
 0x0C    ``LAST_STATUS`` RO   0              last decode: bits 7:0 iterations, 19:8 unsatisfied checks,
                                             20 converged, 21 gave up, 22 frame error
+0x0D    ``CORRECTED``   RO   0              last decode: bits 14:0 code bits changed by the decode
+0x0E    ``REVISION``    RO   0x00000101     release of the block, 0x101 for release 1.1
 ======= =============== ==== ============== =========================================================
 
 The counters are 32 bits and wrap. A decode's cycles are counted from the
 judgement after load to the judgement that stops it, so ``DEC_CYCLES`` divided
 by ``ITERATIONS`` is the iteration time. The counters and ``LAST_STATUS`` are
 updated in the cycle that the decode stops.
+
+``CORRECTED`` counts the code bits of the last decoded codeword, parity bits
+included, whose decoded value differs from the hard decision of their read.
+The hard decision of a read is 1 when the LLR that the codeword's copy of
+``LLR_TABLE`` gives its read-level code is negative, and 0 when that LLR is 0
+or positive, as for the decoded hard decision. The decoded values are those
+that the decode stops with, which the payload carries for block columns 0 to
+111, whether the decode converged, gave up or reached ``MAX_ITER``. A variable
+that the loader filled after an early ``in_last`` counts with code 0. The count
+lies between 0 and 16,384, and it is 0 for a decode with ``MAX_ITER`` at 0,
+since load sets every hard decision to that of its read. ``CORRECTED`` is
+updated at the same rising ``clk`` edge as ``LAST_STATUS``, the counters and
+the ``stat_*`` outputs, and holds until the next decode stops.
+
+``REVISION`` was added in release 1.1 together with ``CORRECTED``. In release
+1.0 both addresses read 0, as every unlisted address does, so software can
+tell the releases apart by reading ``REVISION``.
 
 ``LLR_TABLE``, ``OFFSET``, ``MAX_ITER`` and ``GIVE_UP`` are copied into
 per-codeword registers when the first beat of a codeword is accepted. A write
