@@ -10,8 +10,9 @@ include tools/tools.mk
 include tools/synth.mk
 include flow/flow.mk
 include tests/checks.mk
+include eco/eco.mk
 
-.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff release \
+.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff release release-1.0 \
   own-checks check-final
 
 all: synth place report picture check
@@ -49,19 +50,29 @@ early: place
 	$(SIGNOFF) run signoff/lastovo.toml --early $(FLOW_BUILD)/place/lastovo.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # Continuous integration
-ci: test-model function-signoff bench-lanes8 synth equiv place report check early
+ci: test-model function-signoff bench-lanes8 synth equiv place report check early eco-ci
 
-# Whole sign-off run and the project's own checks on the routed design
-# The views are built first, since the sign-off run holds the committed LEF and
-# Liberty equal to them. SIGNOFF_ARGS may add --record.
-signoff: all views
+# Whole sign-off runs and the project's own checks, of release 1.0 and of its ECO
+# The views are built first, since the sign-off runs hold the committed views equal
+# to them. SIGNOFF_ARGS may add --record.
+signoff: all views eco-views
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/lastovo_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# Release: the same on one build, with the release bars
-release: all views
+# Release 1.1: the ECO's sign-off run with the release bars, its own checks and views
+release: all views eco-views
+	status=0; \
+	$(SIGNOFF) run signoff/lastovo_eco.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	exit $$status
+
+# Release 1.0: the frozen layout's sign-off run with the release bars
+release-1.0: all views
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
