@@ -295,10 +295,21 @@ proc eco_chain_next { net depth } {
   return "NULL"
 }
 
+# Leave alone the leaves of the stream and status registers, whose clock the port timing of the
+# views counts from
+set port_leaves [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^u_(load|unload)\.} [$inst getName]] && [$inst findITerm CLK] != "NULL" \
+         && [[$inst findITerm CLK] getNet] != "NULL" } {
+    dict set port_leaves [[[$inst findITerm CLK] getNet] getName] 1
+  }
+}
+
 set anchors {}
 foreach name $eco_clk_registers {
   set inst [$block findInst $name]
-  if { $inst != "NULL" && [string match "SDFH*" [[$inst getMaster] getName]] } {
+  if { $inst != "NULL" && [string match "SDFH*" [[$inst getMaster] getName]] \
+         && ![dict exists $port_leaves [[[$inst findITerm CLK] getNet] getName]] } {
     lappend anchors $inst
   }
 }
