@@ -303,6 +303,13 @@ def main():
         if FLOP.match(master) and pins.get("CLK") == ("net", "clk"):
             lines.append(f"  {brace(layout_name(name))}")
     lines.append("}")
+    # List the registers on reg_clk, which no new register may follow in a chain
+    lines.append("set eco_reg_clk_registers {")
+    for name in sorted(start_registers & registers):
+        master, pins = cells[name]
+        if SEQUENTIAL.match(master) and pins.get("CLK") == ("net", "reg_clk"):
+            lines.append(f"  {brace(layout_name(name))}")
+    lines.append("}")
     Path(options.out).write_text("\n".join(lines) + "\n")
     print(f"eco_cones: wrote {options.out} with {len(copied)} gates, {len(added)} registers and "
           f"{len(new_nets)} nets", flush=True)

@@ -258,10 +258,7 @@ proc eco_legalize { movable } {
 }
 eco_legalize $new_cells
 
-# Clock and stitch each new register after its nearest ungated clk register
-# Each one takes that register's clock leaf and scan enable net, and follows it in its chain,
-# so the shift path between the two sees no clock skew. A leaf takes two new sinks at most,
-# because more delay the clock of the frozen registers on it and cost them hold slack.
+# Find the scan input that a net reaches through buffers, inverters and lockup latches
 proc eco_chain_next { net depth } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -272,7 +269,7 @@ proc eco_chain_next { net depth } {
     if { [string match "SDFH*" [$master getName]] && [[$iterm getMTerm] getName] == "SI" } {
       return $iterm
     }
-    if { [$master isSequential] || $depth > 6 } {
+    if { $depth > 24 || ([$master isSequential] && ![string match "DLL*" [$master getName]]) } {
       continue
     }
     set inputs 0
@@ -285,7 +282,7 @@ proc eco_chain_next { net depth } {
         set output [$other getNet]
       }
     }
-    if { $inputs == 1 && $output != "NULL" } {
+    if { ($inputs == 1 || [string match "DLL*" [$master getName]]) && $output != "NULL" } {
       set found [eco_chain_next $output [expr { $depth + 1 }]]
       if { $found != "NULL" } {
         return $found
@@ -293,6 +290,43 @@ proc eco_chain_next { net depth } {
     }
   }
   return "NULL"
+}
+
+# Trace the chains from their scan inputs
+proc eco_trace_chains { } {
+  set block [ord::get_db_block]
+  set chain_of [dict create]
+  set lengths {}
+  for { set chain 0 } { $chain < 8 } { incr chain } {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if { $port == "NULL" } {
+      utl::error FLW 991 "eco: no port scan_in\[$chain\]"
+    }
+    set net [$port getNet]
+    set length 0
+    while { [set next [eco_chain_next $net 0]] != "NULL" } {
+      set inst [$next getInst]
+      if { [dict exists $chain_of [$inst getName]] } {
+        utl::error FLW 992 "eco: chain $chain meets [$inst getName] twice"
+      }
+      dict set chain_of [$inst getName] $chain
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+  return [list $chain_of $lengths]
+}
+
+# Rank registers by their distance from a cell
+proc eco_ranked { inst candidates } {
+  set box [$inst getBBox]
+  set ranked {}
+  foreach candidate $candidates {
+    set other [$candidate getBBox]
+    lappend ranked [list [expr { abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin]) }] $candidate]
+  }
+  return [lsort -integer -index 0 $ranked]
 }
 
 # Leave alone the leaves of the stream and status registers, whose clock the port timing of the
@@ -305,40 +339,74 @@ foreach inst [$block getInsts] {
   }
 }
 
-set anchors {}
+set clock_anchors {}
 foreach name $eco_clk_registers {
   set inst [$block findInst $name]
   if { $inst != "NULL" && [string match "SDFH*" [[$inst getMaster] getName]] \
          && ![dict exists $port_leaves [[[$inst findITerm CLK] getNet] getName]] } {
+    lappend clock_anchors $inst
+  }
+}
+
+# Any chain register on clk, gated or not, can precede a new one in its chain
+lassign [eco_trace_chains] chain_of lengths
+set reg_clk [dict create]
+foreach name $eco_reg_clk_registers {
+  dict set reg_clk $name 1
+}
+set anchors {}
+foreach name [dict keys $chain_of] {
+  set inst [$block findInst $name]
+  if { [string match "SDFH*" [[$inst getMaster] getName]] && ![dict exists $reg_clk $name] } {
     lappend anchors $inst
   }
 }
-utl::info FLW 978 "eco: [llength $anchors] registers on the ungated clk to anchor the new ones"
+utl::info FLW 978 "eco: [llength $clock_anchors] registers on the ungated clk can lend their clock leaf,\
+  [llength $anchors] chain registers on clk, chain lengths $lengths"
 
+# Clock each new register from the leaf of its nearest ungated clk register
+# A leaf takes two new sinks at most, because more delay the clock of the frozen registers on it
+# and cost them hold slack.
 set leaf_sinks [dict create]
 set channel [open $reports/stitch.txt w]
 foreach inst $new_registers {
-  set box [$inst getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
-  set ranked {}
-  foreach anchor $anchors {
-    set other [$anchor getBBox]
-    lappend ranked [list [expr { abs([$other xMin] - $x) + abs([$other yMin] - $y) }] $anchor]
-  }
-  set stitched 0
-  foreach entry [lsort -integer -index 0 $ranked] {
+  set clocked 0
+  foreach entry [eco_ranked $inst $clock_anchors] {
     lassign $entry distance anchor
-    set leaf [[[$anchor findITerm CLK] getNet] getName]
-    if { [dict exists $leaf_sinks $leaf] && [dict get $leaf_sinks $leaf] >= 2 } {
+    set leaf [[$anchor findITerm CLK] getNet]
+    if { [dict exists $leaf_sinks [$leaf getName]] && [dict get $leaf_sinks [$leaf getName]] >= 2 } {
+      continue
+    }
+    eco_connect [$inst findITerm CLK] $leaf
+    eco_connect [$inst findITerm SE] [[$anchor findITerm SE] getNet]
+    lappend touched_nets [$leaf getName] [[[$anchor findITerm SE] getNet] getName]
+    dict incr leaf_sinks [$leaf getName]
+    puts $channel "[$inst getName] clocked with [$anchor getName] on [$leaf getName],\
+      [format %.1f [expr { $distance / 1000.0 }]] um"
+    set clocked 1
+    break
+  }
+  if { !$clocked } {
+    utl::error FLW 979 "eco: no clock leaf for [$inst getName]"
+  }
+}
+
+# Stitch each new register after the nearest register of a shortest chain
+# The chains then stay within one flop of each other, as the scan targets ask.
+foreach inst $new_registers {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set stitched 0
+  foreach entry [eco_ranked $inst $anchors] {
+    lassign $entry distance anchor
+    set name [$anchor getName]
+    if { ![dict exists $chain_of $name] || [lindex $lengths [dict get $chain_of $name]] != $shortest } {
       continue
     }
     set next [eco_chain_next [[$anchor findITerm QN] getNet] 0]
     if { $next == "NULL" } {
       continue
     }
-    eco_connect [$inst findITerm CLK] [[$anchor findITerm CLK] getNet]
-    eco_connect [$inst findITerm SE] [[$anchor findITerm SE] getNet]
+    set chain [dict get $chain_of $name]
     set chain_net [$next getNet]
     set held [$chain_net isDoNotTouch]
     $chain_net setDoNotTouch 0
@@ -346,19 +414,21 @@ foreach inst $new_registers {
     $chain_net setDoNotTouch $held
     eco_connect [$inst findITerm SI] $chain_net
     eco_connect $next [[$inst findITerm QN] getNet]
-    lappend touched_nets [[[$anchor findITerm CLK] getNet] getName] [[[$anchor findITerm SE] getNet] getName] \
-      [$chain_net getName]
-    puts $channel "[$inst getName] after [$anchor getName] before [[$next getInst] getName],\
+    lappend touched_nets [$chain_net getName]
+    dict set chain_of [$inst getName] $chain
+    lset lengths $chain [expr { [lindex $lengths $chain] + 1 }]
+    puts $channel "[$inst getName] in chain $chain after $name before [[$next getInst] getName],\
       [format %.1f [expr { $distance / 1000.0 }]] um"
-    dict incr leaf_sinks $leaf
     set stitched 1
     break
   }
   if { !$stitched } {
-    utl::error FLW 979 "eco: no chain position for [$inst getName]"
+    utl::error FLW 993 "eco: no chain position for [$inst getName]"
   }
 }
 close $channel
+lassign [eco_trace_chains] chain_of lengths
+utl::info FLW 994 "eco: chain lengths $lengths after stitching"
 
 # Hold the frozen cells and nets, so that the repair acts on the new ones alone
 proc eco_hold_frozen { frozen released } {
