@@ -17,6 +17,59 @@ The views described here are those of layout run r09, which their headers
 name. The whole sign-off run r09, from a clean checkout, gave ``SIGNOFF PASS``. Figures that
 rest on the macros' typical-only models are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 adds two read-only registers, ``CORRECTED`` (0x0D) and
+``REVISION`` (0x0E), which the interface description specifies (section
+Registers). It was made as an ECO on the routed layout of release 1.0, so
+these stay exactly as they were: the ports and pins, the pin order, the
+outline, the macros, the power grid, the abstract and the place of every
+cell of release 1.0. The abstract of release 1.1 equals ``views/lastovo.lef``
+below its header line, which names the layout run. Take over the other views
+of release 1.1, which ``make eco-views`` builds into ``build/eco/views/``:
+
+============================================ =========================================================
+View                                         Change against release 1.0
+============================================ =========================================================
+``lastovo.gds``                              698 cells added and 161 removed inside the block, 2,191
+                                             nets routed again (run r12)
+``lastovo_ss.lib``, ``lastovo_ff.lib``       new timing models, committed as
+                                             ``views/lastovo_1_1_ss.lib`` and
+                                             ``views/lastovo_1_1_ff.lib``
+``lastovo_ss.spef``, ``lastovo_ff.spef``     new parasitics
+``lastovo.v``, ``lastovo_lvs.v``             new netlists, with the new registers on the scan chains
+``lastovo_func.sdc``, ``lastovo_shift.sdc``  unchanged
+``pin_order.txt``, ``slices.tcl``,           unchanged
+``sites.csv``
+============================================ =========================================================
+
+The port timing of the models moves little. At the smallest input
+transition and load, the largest changes against the release 1.0 models are
+these (``scripts/compare_models.py``, run r12):
+
+=================== ====================== ============= =============
+Ports               Arc                    SS (ps)       FF (ps)
+=================== ====================== ============= =============
+Stream data in      setup, hold            -2.3, +2.4    -1.1, +1.2
+Handshakes in       setup, hold            -1.5, +1.4    -0.8, +0.8
+Register port in    setup, hold            +3.9, -3.4    +1.7, -1.4
+Stream data out     clock to output        +0.3          +0.2
+Handshakes out      clock to output        +4.6          +2.3
+Status              clock to output        +29.1         +12.3
+Register port out   clock to output        +0.4          +0.2
+Scan                every arc              below 0.3     below 0.2
+=================== ====================== ============= =============
+
+The status registers also drive the read data of ``LAST_STATUS``, whose
+gates the ECO replaced, so their output nets were routed again with new
+loads. The status budget is 500 ps, and the release 1.0 models met it at SS with 141.7 ps to
+spare. The clock's insertion delay in the models grows by up to 15.0 ps at
+SS and 11.1 ps at FF (``max_clock_tree_path``).
+
+Software can tell the releases apart by reading ``REVISION``, which reads
+0x0000_0101 in release 1.1 and 0 in release 1.0.
+
 Instantiating the block
 -----------------------
 
@@ -124,15 +177,19 @@ View                                         Contents
 
 Three make targets build the views:
 
-=================== ==================================================================
-Target              What it does
-=================== ==================================================================
-``make views``      builds every view above, and fails when one is missing or empty
-``make signoff``    builds the layout and the views, then runs the whole sign-off run
-                    and the project's own checks on the routed design
-``make release``    the same as ``make signoff`` with the release bars, in which
-                    nothing may be open, and then lists the views again
-=================== ==================================================================
+======================= ==================================================================
+Target                  What it does
+======================= ==================================================================
+``make views``          builds every view above of release 1.0, and fails when one is
+                        missing or empty
+``make eco-views``      builds the views of release 1.1 into ``build/eco/views/``, and
+                        fails when its abstract differs from release 1.0's
+``make signoff``        builds both layouts and their views, then runs the whole sign-off
+                        run and the project's own checks on each routed design
+``make release``        signs off release 1.1 with the release bars, in which nothing may
+                        be open, runs its own checks and lists its views again
+``make release-1.0``    the same for release 1.0
+======================= ==================================================================
 
 A whole sign-off run fails when the committed abstract and models differ
 from the ones just built, so a passing run also shows that the copies in the

@@ -97,3 +97,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082 (54,282 cells)
+   * - `r12 <r12_release_1_1_eco.rst>`_
+     - release 1.1 as an ECO on the routed r10 database: whole sign-off run of the ECO configuration (SIGNOFF PASS), own checks pass
+     - +78.1 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 9,156 (54,819 cells)

@@ -13,3 +13,17 @@ lastovo,setup_slack_ns,0.09079
 lastovo,synth_cells,48913
 lastovo,timed_endpoints,62474
 lastovo,wire_length_um,815932
+lastovo_eco,bench_iteration_cycles,1085
+lastovo_eco,cell_area_um2,9156.27
+lastovo_eco,core_area_um2,51268.1
+lastovo_eco,die_area_um2,53366.4
+lastovo_eco,excepted_endpoints,484
+lastovo_eco,exceptions,30
+lastovo_eco,hold_slack_ns,0.003035
+lastovo_eco,max_delays_ns,5
+lastovo_eco,period_ns,1
+lastovo_eco,power_mw,90.5026
+lastovo_eco,setup_slack_ns,0.078053
+lastovo_eco,synth_cells,50210
+lastovo_eco,timed_endpoints,62822
+lastovo_eco,wire_length_um,829856

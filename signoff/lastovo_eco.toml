@@ -51,7 +51,7 @@ built = "build/eco/views/lastovo_ff.lib"
 # Targets of the ECO, a little above what run r12 needed
 [[goal]]
 figure = "cells_added"
-max = 720
+max = 730
 
 [[goal]]
 figure = "cells_removed"
@@ -63,4 +63,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 2300

@@ -1,0 +1,50 @@
+Lastovo-LDPC release notes
+==========================
+
+Each release is named by the commit that was signed off. Build a release
+from a fresh clone of that commit, with an empty build folder, by the
+target given for it. The later commits that the table names add only
+records, notes and pictures to the signed-off commit.
+
+======= ================= ============================ ==================== ================
+Release Signed-off commit Build it with                Sign-off runs        Records up to
+======= ================= ============================ ==================== ================
+1.1     b7261ae (r12)     ``make release``             r12                  this commit
+1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11             ec4cccb
+                          fe0fdf6: ``make release``)
+======= ================= ============================ ==================== ================
+
+Run r12 signed off release 1.1 on the working build of commit b7261ae. The
+release run from a fresh clone, with the release bars, follows as run r13.
+
+Release 1.1
+-----------
+
+Release 1.1 adds two read-only registers, specified in the Lastovo-LDPC
+interface description (section Registers):
+
+* ``CORRECTED`` (0x0D) gives the number of code bits that the last decode
+  changed against the hard decisions of their reads, parity bits included.
+  Firmware can track a page's raw bit error rate with it and choose read
+  levels for later reads.
+* ``REVISION`` (0x0E) reads 0x0000_0101. It reads 0 in release 1.0, as every
+  unlisted address does.
+
+The iteration time stays 1,085 cycles, and decode and unload take no extra
+cycle. Nothing else changes at the ports.
+
+The change was made as an ECO on the routed database of release 1.0, whose
+RTL, testbench, test cases, flow scripts and settings stay frozen. The
+abstract, the pins, the outline, the macros, the power grid and the place of
+every 1.0 cell are those of release 1.0. The GDS, the netlists, the SPEF and
+the timing models are new. The integration notes (section Release 1.1) tell
+the chip team what to take over.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of the block: the decoder, the register
+port, both scan modes and the views listed in the integration notes. Its
+layout is that of run r09, signed off again from clean clones in runs r10
+and r11. Release 1.0 used to be marked by the tag ``v1.0``, which the
+landed repository does not carry, so the commit above names it.

@@ -11,26 +11,52 @@ datapath registers placed in 16 lane slices.
 
 ![Routed layout](doc/layout.png)
 
-## Release 1.0
+## Releases
+
+Each release is named by the commit that was signed off; the release notes
+(`doc/release_notes.rst`) list them with the runs that signed them off. The
+repository carries no tags, so use the commit.
+
+### Release 1.1
+
+Release 1.1 adds two read-only registers: `CORRECTED` (0x0D), the number of
+code bits that the last decode changed against the hard decisions of their
+reads, and `REVISION` (0x0E), which reads 0x0000_0101. It is made as an ECO
+on the routed database of release 1.0 (`eco/README.rst`). The RTL, testbench,
+test cases, flow scripts and settings of release 1.0 stay frozen; the change
+is held as patches in `eco/`, which make applies to a copy under
+`build/eco/`. The ports, pins, outline, macros, power grid, abstract and the
+place of every 1.0 cell are unchanged. `make eco-views` builds the 1.1 views
+into `build/eco/views/`, and the 1.1 timing models are committed as
+`views/lastovo_1_1_ss.lib` and `views/lastovo_1_1_ff.lib`.
+
+`make eco-signoff` at commit b7261ae gave `SIGNOFF PASS` for the ECO
+configuration, and every own check passed on the ECO's layout
+([r12](runs/r12_release_1_1_eco.rst)). The ECO added 698 cells, removed 161
+dead gates, moved no 1.0 cell and routed 2,191 nets again. The release run
+from a fresh clone with the release bars follows as r13.
+
+### Release 1.0
 
 Release 1.0 is signed off at commit fe0fdf6. `make release` on a fresh clone
-of that commit, with an empty build folder, ran the layout, the whole
-sign-off run with the release bars, the project's own checks and the views on
-one build: `SIGNOFF PASS` with nothing pending, and every own check passed
-([r10](runs/r10_release_1_0.rst)). The tag `v1.0` marks the commit that
-records it; the commits after fe0fdf6 change only the records, this README,
-the tools' notes and the picture's PNG date chunks. `make signoff` on a fresh
-clone of `v1.0` gave `SIGNOFF PASS` as well, with every own check passing
-and the checkout left unmodified ([r11](runs/r11_signoff_at_v1_0.rst)).
+of that commit (today `make release-1.0`), with an empty build folder, ran
+the layout, the whole sign-off run with the release bars, the project's own
+checks and the views on one build: `SIGNOFF PASS` with nothing pending, and
+every own check passed ([r10](runs/r10_release_1_0.rst)). The commits after
+fe0fdf6 up to ec4cccb change only the records, this README, the tools' notes
+and the picture's PNG date chunks. `make signoff` on a fresh clone of aaa245c
+gave `SIGNOFF PASS` as well, with every own check passing and the checkout
+left unmodified ([r11](runs/r11_signoff_at_v1_0.rst)).
 
-Chip integration takes the block as views. `make views` builds them into
-`build/views/` from the final layout: the merged GDS, the abstract, timing
-models at SS and FF, SPEF at both corners, the netlists for LVS and for
-simulation, the signed-off SDCs, the pin order and the slice script. The
-abstract and both models are also committed in `views/`, and the sign-off
-run holds them equal to the built ones. The integration notes
+Chip integration takes the block as views. `make views` builds those of
+release 1.0 into `build/views/` from the final layout: the merged GDS, the
+abstract, timing models at SS and FF, SPEF at both corners, the netlists for
+LVS and for simulation, the signed-off SDCs, the pin order and the slice
+script. The abstract and both models are also committed in `views/`, and
+the sign-off run holds them equal to the built ones. The integration notes
 (`doc/integration.rst`) tell the chip team how to instantiate, clock, reset,
-program, power, route over and scan the block.
+program, power, route over and scan the block, and what changed in release
+1.1.
 
 ## Targets and results
 
@@ -103,10 +129,11 @@ The test command is
 It runs the model and generator tests, the sign-off command's lock, design,
 bench, coverage and mutant checks, the bench at 8 lanes, synthesis, the equivalence
 proof, the layout through detailed placement with the placement and supply
-checks, the floorplan, scan and slice checks, and the early sign-off run on
-the placed design. It took 13 minutes on 15 cores at commit fe0fdf6. CI runs it through
+checks, the floorplan, scan and slice checks, the early sign-off run on
+the placed design, and the lock, design and bench checks of the release 1.1
+configuration on the patched copy. It took 13 minutes on 15 cores at commit fe0fdf6. CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
-g++, Verilator, Python, pip) with apt-get, checks the sign-off command and the
+g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
 
 Other targets:
@@ -120,9 +147,13 @@ Other targets:
 | `make synth`, `make equiv`, `make synth-cells` | synthesis, the equivalence proof, cells by unit |
 | `make place report check` | layout through detailed placement, its reports and checks |
 | `make early` | the sign-off command's early run on the placed design |
-| `make views` | the hand-off views in `build/views/` from the final layout |
-| `make signoff` | the layout, the views, a whole sign-off run and the project's own checks |
-| `make release` | the same with the sign-off command's release bars |
+| `make views` | the hand-off views of release 1.0 in `build/views/` from the final layout |
+| `make eco-source`, `make eco-final` | the patched copy of release 1.1, and its ECO on the routed 1.0 database to GDS |
+| `make eco-views` | the hand-off views of release 1.1 in `build/eco/views/`, with the abstract held equal to 1.0's |
+| `make eco-bench`, `make eco-ci` | the patched testbench, and the ECO configuration's lock, design and bench checks |
+| `make signoff` | both layouts and their views, a whole sign-off run of each configuration and the project's own checks on each layout |
+| `make release` | release 1.1: the ECO's sign-off run with the release bars, its own checks and views |
+| `make release-1.0` | the same for release 1.0 |
 
 Build products go to `build/`, which can be a link to a cache folder.
 
