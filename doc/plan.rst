@@ -199,6 +199,7 @@ Architecture
    Scheduler (``scheduler``)    1     schedule and code tables, issue, gap logic, memory
                                       port control, stop decision
    Monitor (``monitor``)        1     unsatisfied-check count
+   Count (``corrections``)      1     corrected-bit count, from release 1.1
    Loader, unloader             1     input stream, output stream and status
    Register file and port       1     registers, per-codeword copies, port crossing
    ============================ ===== =====================================================
@@ -324,6 +325,23 @@ The merge stage reports for each slot whether ``par`` rose or fell. The
 scheduler keeps a valid pipeline on the free-running clock, and the monitor
 counts only toggles that this valid bit qualifies. The count is 12 bits and
 starts at 0 when a codeword's load begins.
+
+Corrected-bit count
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 counts the code bits whose hard decision differs from the hard
+decision of their read (``CORRECTED`` in the interface description). Load
+sets every hard decision to that of its read, so the count starts at 0 and
+only decode changes it. In stage c5 each lane reports whether its hard
+decision toggled, and whether the new one differs from the read's, which it
+takes from the sign of the LLR that the codeword's copy of ``LLR_TABLE``
+gives the code. A toggle away from the read adds one and a toggle back
+subtracts one. The unit ``corrections`` holds the reports, adds them in
+groups of four lanes, adds the groups and accumulates the sum, so the count
+is complete three cycles after c5, well inside the drain. It is cleared
+while the block is empty, and the register file copies it into
+``CORRECTED`` when the decode stops. Load residues are left out by a copy
+of the initialization flag carried to c5.
 
 Clocks and resets
 -----------------
