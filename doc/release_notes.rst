@@ -9,13 +9,15 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.1     b7261ae (r12)     ``make release``             r12                  this commit
+1.1     39aa394           ``make release``             r12, r13             the commit that
+                                                                            adds run r13
 1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11             ec4cccb
                           fe0fdf6: ``make release``)
 ======= ================= ============================ ==================== ================
 
-Run r12 signed off release 1.1 on the working build of commit b7261ae. The
-release run from a fresh clone, with the release bars, follows as run r13.
+Run r13, ``make release`` on a fresh clone of 39aa394, gave ``SIGNOFF PASS``
+for release 1.1 with the release bars, and every own check passed. The
+commits after 39aa394 change only records and documents.
 
 Release 1.1
 -----------

@@ -49,13 +49,18 @@ The ECO is a scripted stage on the routed 1.0 database:
    more. Each new cell starts at the centre of its connections and is
    legalized with every 1.0 cell locked.
 #. Each new register takes the clock leaf and scan enable net of its nearest
-   register on the ungated ``clk`` and follows that register in its scan
-   chain. A clock leaf takes two new sinks at most.
+   register on the ungated ``clk``. A clock leaf takes two new sinks at
+   most, and the leaves of the loader's and unloader's registers take none,
+   so that the port timing of the views stays that of release 1.0.
+#. Each new register is stitched after the nearest register of a shortest
+   scan chain, so the eight chains stay within one flop of each other.
 #. The new cells are repaired for slew, setup and hold with every 1.0 cell
-   and net held. Only the touched nets lose their wires and are routed
-   again. Where the routed result misses the setup margin or the hold floor,
-   a second round repairs it. A 1.0 register whose hold the change broke
-   has its data net released for a hold buffer.
+   held. The new nets and the 1.0 signal nets that gained new loads may be
+   buffered. Only the touched nets lose their wires and are routed again.
+   Where the routed result misses the setup margin or the hold floor, or
+   has more slew misses than the start, a second round repairs it. A 1.0
+   register whose hold the change broke has its data net released for a
+   hold buffer.
 #. ``make eco-final`` fills, extracts, reports both corners and writes the
    GDS with the frozen flow's own final steps.
 
@@ -82,5 +87,12 @@ Target                  Result
                         project's own checks on the ECO's layout
 ======================= ===================================================================
 
-``ECO_SETUP_MARGIN`` (60 ps) and ``ECO_HOLD_FLOOR`` (5 ps) set the repair's
-setup margin and the hold slack below which a second round runs.
+``ECO_SETUP_MARGIN`` (60 ps), ``ECO_HOLD_FLOOR`` (5 ps) and
+``ECO_SLEW_MARGIN`` (20%) set the repair's setup margin, the hold slack below
+which a second round runs, and the repair's slew and capacitance margin.
+
+The sign-off configuration ``signoff/lastovo_eco.toml`` lists under
+``[frozen] except`` the new registers and the 161 gates that the sweep of
+run r12 removed, by name. A change to a patch or to the ECO stage that
+changes the swept gates needs that list written again from the stage's
+``removed.txt``.

@@ -105,3 +105,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,156 (54,819 cells)
+   * - `r13 <r13_release_1_1.rst>`_
+     - release 1.1: whole sign-off run of the ECO configuration with the release bars from a clean checkout (SIGNOFF PASS), own checks and views
+     - +78.1 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 9,156 (54,819 cells)

@@ -30,11 +30,14 @@ place of every 1.0 cell are unchanged. `make eco-views` builds the 1.1 views
 into `build/eco/views/`, and the 1.1 timing models are committed as
 `views/lastovo_1_1_ss.lib` and `views/lastovo_1_1_ff.lib`.
 
-`make eco-signoff` at commit b7261ae gave `SIGNOFF PASS` for the ECO
-configuration, and every own check passed on the ECO's layout
-([r12](runs/r12_release_1_1_eco.rst)). The ECO added 698 cells, removed 161
-dead gates, moved no 1.0 cell and routed 2,191 nets again. The release run
-from a fresh clone with the release bars follows as r13.
+Release 1.1 is signed off at commit 39aa394. `make release` on a fresh
+clone of that commit, with an empty build folder, built both layouts, the
+ECO and the views, and ran the ECO configuration's whole sign-off run with
+the release bars: `SIGNOFF PASS` with nothing pending, and every own check
+passed on the ECO's layout ([r13](runs/r13_release_1_1.rst)). The ECO added
+698 cells, removed 161 dead gates, moved no 1.0 cell and routed 2,191 nets
+again ([r12](runs/r12_release_1_1_eco.rst)). The commits after 39aa394
+change only records and documents.
 
 ### Release 1.0
 
@@ -93,7 +96,7 @@ The figures of this table name the run that made them; the run records in
 | SLVT share | at most 32% of cells | 1.3% |
 | Static IR drop | at most 2% per rail | 0.36% (estimate) |
 | Power | none given | 90.5 mW in the sustained workload (estimate) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS`, own checks pass |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars from a clean checkout, own checks pass ([r13](runs/r13_release_1_1.rst)) |
 
 ## What is closed and what is open
 
@@ -160,7 +163,7 @@ bench, coverage and mutant checks, the bench at 8 lanes, synthesis, the equivale
 proof, the layout through detailed placement with the placement and supply
 checks, the floorplan, scan and slice checks, the early sign-off run on
 the placed design, and the lock, design and bench checks of the release 1.1
-configuration on the patched copy. It took 13 minutes on 15 cores at commit fe0fdf6. CI runs it through
+configuration on the patched copy. It took 13 minutes on 15 cores at commit 39aa394. CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
