@@ -9,15 +9,17 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.1     39aa394           ``make release``             r12, r13             the commit that
-                                                                            adds run r13
+1.1     39aa394           ``make release``             r12, r13, r14        the commit that
+                                                                            adds run r14
 1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11             ec4cccb
                           fe0fdf6: ``make release``)
 ======= ================= ============================ ==================== ================
 
 Run r13, ``make release`` on a fresh clone of 39aa394, gave ``SIGNOFF PASS``
 for release 1.1 with the release bars, and every own check passed. The
-commits after 39aa394 change only records and documents.
+commits after 39aa394 change only records and documents. Run r14,
+``make signoff`` on a fresh clone of dc3a3c7, signed off both releases
+again.
 
 Release 1.1
 -----------

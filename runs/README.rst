@@ -113,3 +113,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,156 (54,819 cells)
+   * - `r14 <r14_signoff_both_releases.rst>`_
+     - make signoff of both releases from a clean checkout (SIGNOFF PASS twice), every own check passes
+     - +90.8 and +78.1 (sign-off)
+     - 0
+     - +3.0 and +3.0 (sign-off)
+     - 0
+     - 0
+     - 9,082 and 9,156

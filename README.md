@@ -37,7 +37,9 @@ the release bars: `SIGNOFF PASS` with nothing pending, and every own check
 passed on the ECO's layout ([r13](runs/r13_release_1_1.rst)). The ECO added
 698 cells, removed 161 dead gates, moved no 1.0 cell and routed 2,191 nets
 again ([r12](runs/r12_release_1_1_eco.rst)). The commits after 39aa394
-change only records and documents.
+change only records and documents. `make signoff` on a fresh clone of
+dc3a3c7 then gave `SIGNOFF PASS` for both configurations, with every own
+check passing on both layouts ([r14](runs/r14_signoff_both_releases.rst)).
 
 ### Release 1.0
 
