@@ -11,7 +11,7 @@ Release Signed-off commit Build it with                Sign-off runs        Reco
 ======= ================= ============================ ==================== ================
 1.1     39aa394           ``make release``             r12, r13, r14        the commit that
                                                                             adds run r14
-1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11             ec4cccb
+1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14        ec4cccb
                           fe0fdf6: ``make release``)
 ======= ================= ============================ ==================== ================
 
