@@ -13,6 +13,9 @@ def main():
     parser.add_argument("--source", required=True, help="folder of the patched copy")
     parser.add_argument("--root", required=True, help="project root, which the sign-off command runs from")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], help="PORT=PERIOD_NS, for another grade")
+    parser.add_argument("--flow-config", help="layout settings of another grade")
+    parser.add_argument("--sdc", action="append", default=[], help="constraints of another grade")
     options = parser.parse_args()
 
     source = Path(os.path.abspath(options.source))
@@ -38,6 +41,18 @@ def main():
     # Give every run the copy's case folder, since the bench runs from the project root
     cases = moved("tests/cases")
     bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+
+    # Set the clocks and constraints of another grade
+    for setting in options.clock:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if not clocks:
+            sys.exit(f"design.py: no clock {port} in the design description")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if options.flow_config:
+        design["flow"]["config"] = options.flow_config
+    if options.sdc:
+        design["flow"]["sdc"] = options.sdc
 
     Path(options.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"design.py: wrote {options.out} for the copy in {prefix}", flush=True)

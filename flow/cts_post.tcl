@@ -65,7 +65,7 @@ proc clock_leaf_buffers { root } {
 # of hold after setup repair, and hold repair put 1,850 buffers ahead of them.
 estimate_parasitics -placement
 set units [expr { double([$block getDbUnitsPerMicron]) }]
-set macro_lead_levels 2
+set macro_lead_levels [expr { [info exists ::env(MACRO_LEAD_LEVELS)] ? $::env(MACRO_LEAD_LEVELS) : 2 }]
 set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name net_name

@@ -13,6 +13,8 @@ PYTHON_EXE ?= python3
 FLOW_BUILD ?= $(CURDIR)/build/flow
 NETLIST ?= $(FLOW_BUILD)/synth/lastovo.v
 SDC ?= $(CURDIR)/constraints/lastovo_func.sdc
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIGS ?= $(FLOW_CONFIG)
 FLOW_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/lastovo/base
@@ -21,7 +23,7 @@ LAYOUT_IMAGE ?= $(CURDIR)/doc/layout.png
 
 # Stock flow, one call a stage
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_BUILD=$(FLOW_BUILD) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
   PNR_HOLD_ARGS="$(PNR_HOLD_ARGS)"
@@ -31,30 +33,30 @@ FLOW_SETTINGS = $(PNR_EXE) threads=$(FLOW_THREADS) netlist=$(abspath $(NETLIST))
 .PHONY: netlist floorplan slices place cts groute droute eco final report picture check flow-clean FORCE
 
 # Inputs of each stage
-INPUTS_netlist = $(NETLIST) $(SDC) flow/config.mk
-INPUTS_floorplan = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow/config.mk flow/floorplan.py \
+INPUTS_netlist = $(NETLIST) $(SDC) $(FLOW_CONFIGS)
+INPUTS_floorplan = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIGS) flow/floorplan.py \
   flow/pin_order.txt flow/scan_swap.tcl flow/pdn.tcl scripts/layout_files.py
-INPUTS_slices = $(FLOW_BUILD)/floorplan/lastovo.def $(FLOW_BUILD)/floorplan/outline.json flow/config.mk \
+INPUTS_slices = $(FLOW_BUILD)/floorplan/lastovo.def $(FLOW_BUILD)/floorplan/outline.json $(FLOW_CONFIGS) \
   flow/slices.py scripts/layout_files.py
 INPUTS_place = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_BUILD)/slices/slices.tcl \
-  flow/config.mk flow/slice_place.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
-INPUTS_cts = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(SDC) flow/config.mk flow/cts_pre.tcl \
+  $(FLOW_CONFIGS) flow/slice_place.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
+INPUTS_cts = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(SDC) $(FLOW_CONFIGS) flow/cts_pre.tcl \
   flow/cts_post.tcl flow/clock_report.tcl
 SETTINGS_cts = $(PNR_CTS_ARGS) $(PNR_HOLD_ARGS)
-INPUTS_groute = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/route_pre.tcl
+INPUTS_groute = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIGS) flow/route_pre.tcl
 SETTINGS_groute = $(PNR_HOLD_ARGS)
-INPUTS_droute = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
-INPUTS_eco = $(FLOW_BUILD)/droute/lastovo.odb $(FLOW_RESULTS)/5_1_grt.sdc $(SDC) flow/config.mk flow/eco.tcl
+INPUTS_droute = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIGS)
+INPUTS_eco = $(FLOW_BUILD)/droute/lastovo.odb $(FLOW_RESULTS)/5_1_grt.sdc $(SDC) $(FLOW_CONFIGS) flow/eco.tcl
 SETTINGS_eco = $(PNR_HOLD_ARGS)
 INPUTS_final = $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/3_macro_inputs.txt \
-  flow/config.mk flow/layer_rc.tcl flow/report_final.tcl flow/clock_report.tcl
+  $(FLOW_CONFIGS) flow/layer_rc.tcl flow/report_final.tcl flow/clock_report.tcl
 
 # Content stamps
 # A stamp is rewritten only when the hash of its stage's inputs changes, so
 # make reruns a stage for new content and never for a new file time alone.
 $(FLOW_BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_SETTINGS) $(SETTINGS_$*)"; sha256sum $(INPUTS_$*); } > $@.new
+	@{ echo "$(FLOW_SETTINGS) $(SETTINGS_$*)"; sha256sum $(INPUTS_$*) $(EXTRA_INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 $(FLOW_BUILD)/netlist/inputs.sha: $(NETLIST) $(SDC)
@@ -89,7 +91,7 @@ $(FLOW_BUILD)/netlist/done: $(FLOW_BUILD)/netlist/inputs.sha
 # Outline, macros, pins, scan swap, taps and grid
 $(FLOW_BUILD)/floorplan/done: $(FLOW_BUILD)/floorplan/inputs.sha
 	@echo "flow: floorplan"
-	$(PYTHON_EXE) flow/floorplan.py --netlist $(NETLIST) --config flow/config.mk \
+	$(PYTHON_EXE) flow/floorplan.py --netlist $(NETLIST) --config $(FLOW_CONFIG) \
 	  --platform $(PLATFORM_DIR) --pin-order flow/pin_order.txt --out $(FLOW_BUILD)/floorplan
 	$(STOCK_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
@@ -99,7 +101,7 @@ $(FLOW_BUILD)/floorplan/done: $(FLOW_BUILD)/floorplan/inputs.sha
 # Slice sites
 $(FLOW_BUILD)/slices/done: $(FLOW_BUILD)/slices/inputs.sha
 	@echo "flow: slice sites"
-	$(PYTHON_EXE) flow/slices.py --def $(FLOW_BUILD)/floorplan/lastovo.def --config flow/config.mk \
+	$(PYTHON_EXE) flow/slices.py --def $(FLOW_BUILD)/floorplan/lastovo.def --config $(FLOW_CONFIG) \
 	  --outline $(FLOW_BUILD)/floorplan/outline.json --platform $(PLATFORM_DIR) --out $(FLOW_BUILD)/slices
 	touch $@
 
@@ -172,7 +174,7 @@ picture: $(FLOW_BUILD)/final/done
 # Floorplan, scan and slice checks
 check: $(FLOW_BUILD)/place/done
 	$(PYTHON_EXE) scripts/check_floorplan.py --def $(FLOW_BUILD)/place/lastovo.def \
-	  --floorplan-def $(FLOW_BUILD)/floorplan/lastovo.def --config flow/config.mk \
+	  --floorplan-def $(FLOW_BUILD)/floorplan/lastovo.def --config $(FLOW_CONFIG) \
 	  --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 	$(PYTHON_EXE) scripts/check_slices.py --def $(FLOW_BUILD)/place/lastovo.def \
 	  --sites $(FLOW_BUILD)/slices/sites.csv --platform $(PLATFORM_DIR)
@@ -187,6 +189,9 @@ flow-clean:
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_WORK ?= $(CURDIR)/build/views_work
 VIEWS_RUN ?= r09
+VIEWS_FUNC_SDC ?= constraints/lastovo_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/lastovo_shift.sdc
+VIEWS_README ?= views/README.rst
 VIEWS_THREADS ?= 4
 VIEWS_ODB = $(FLOW_BUILD)/final/lastovo.odb
 VIEWS_SDC = $(VIEWS_DIR)/lastovo_func_models.sdc
@@ -194,14 +199,14 @@ VIEWS_FILES = lastovo.gds lastovo.lef lastovo_ss.lib lastovo_ff.lib lastovo_ss.s
   lastovo_lvs.v lastovo_func.sdc lastovo_shift.sdc lastovo_func_models.sdc pin_order.txt slices.tcl sites.csv \
   README.rst
 VIEWS_INPUTS = $(VIEWS_ODB) $(FLOW_BUILD)/final/lastovo.gds $(FLOW_BUILD)/slices/slices.tcl \
-  $(FLOW_BUILD)/slices/sites.csv constraints/lastovo_func.sdc constraints/lastovo_shift.sdc flow/pin_order.txt \
-  flow/config.mk flow/views.tcl flow/views_layout.tcl views/README.rst
+  $(FLOW_BUILD)/slices/sites.csv $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) flow/pin_order.txt \
+  $(FLOW_CONFIGS) flow/views.tcl flow/views_layout.tcl $(VIEWS_README)
 VIEWS_SETTINGS = $(PNR_EXE) threads=$(VIEWS_THREADS) run=$(VIEWS_RUN)
 
 # Stock flow for the views, with its logs in the scratch folder
 VIEWS_FLOW = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RUN=$(VIEWS_RUN) VIEWS_ODB=$(VIEWS_ODB) \
   VIEWS_SDC=$(VIEWS_SDC) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_BUILD=$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE)
 
 .PHONY: views
@@ -221,10 +226,12 @@ $(VIEWS_DIR)/SHA256SUMS: $(VIEWS_WORK)/inputs.sha
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_BUILD)/final/lastovo.gds $(VIEWS_DIR)/lastovo.gds
-	cp constraints/lastovo_func.sdc constraints/lastovo_shift.sdc flow/pin_order.txt $(VIEWS_DIR)/
+	cp $(VIEWS_FUNC_SDC) $(VIEWS_DIR)/lastovo_func.sdc
+	cp $(VIEWS_SHIFT_SDC) $(VIEWS_DIR)/lastovo_shift.sdc
+	cp flow/pin_order.txt $(VIEWS_DIR)/
 	cp $(FLOW_BUILD)/slices/slices.tcl $(FLOW_BUILD)/slices/sites.csv $(VIEWS_DIR)/
-	cp views/README.rst $(VIEWS_DIR)/README.rst
-	grep -v '^set_driving_cell' constraints/lastovo_func.sdc > $(VIEWS_SDC)
+	cp $(VIEWS_README) $(VIEWS_DIR)/README.rst
+	grep -v '^set_driving_cell' $(VIEWS_FUNC_SDC) > $(VIEWS_SDC)
 	@if grep -n 'set_driving_cell' $(VIEWS_SDC); then echo "views: a driving cell is left in $(VIEWS_SDC)"; exit 1; fi
 	$(VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
 	$(VIEWS_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_ss

@@ -62,9 +62,13 @@ class Design:
 
 
 def read_settings(path):
-    """Plain NAME = value assignments of a make file."""
+    """Plain NAME = value assignments of a make file and of the files it includes beside it."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        include = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_settings(Path(path).parent / include.group(1)))
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match and not line.lstrip().startswith("#"):
             settings[match.group(1)] = match.group(2)
