@@ -11,9 +11,10 @@ include tools/synth.mk
 include flow/flow.mk
 include tests/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
-.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff release release-1.0 \
-  own-checks check-final
+.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff signoff-1.0 \
+  signoff-1.1 signoff-1.2 release release-1.1 release-1.0 own-checks check-final
 
 all: synth place report picture check
 
@@ -50,21 +51,40 @@ early: place
 	$(SIGNOFF) run signoff/lastovo.toml --early $(FLOW_BUILD)/place/lastovo.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # Continuous integration
-ci: test-model function-signoff bench-lanes8 synth equiv place report check early eco-ci
+ci: test-model function-signoff bench-lanes8 synth equiv place report check early eco-ci grade-ci
 
-# Whole sign-off runs and the project's own checks, of release 1.0 and of its ECO
+# Whole sign-off runs and the project's own checks, of releases 1.0, 1.1 and 1.2
 # The views are built first, since the sign-off runs hold the committed views equal
-# to them. SIGNOFF_ARGS may add --record.
-signoff: all views eco-views
+# to them. The three releases are signed off side by side, each on a share of the
+# cores. SIGNOFF_ARGS may add --record.
+SIGNOFF_SHARE ?= 5
+
+signoff: all views eco-views grade-views grade-design
+	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1 signoff-1.2 SIGNOFF_CORES=$(SIGNOFF_SHARE)
+
+signoff-1.0:
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-1.1:
+	status=0; \
 	$(SIGNOFF) run signoff/lastovo_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+signoff-1.2:
+	status=0; \
+	$(SIGNOFF) run signoff/lastovo_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	exit $$status
+
+# Release 1.2: the 1,200 MHz grade's sign-off run with the release bars, its own checks and views
+release: grade-release
+
 # Release 1.1: the ECO's sign-off run with the release bars, its own checks and views
-release: all views eco-views
+release-1.1: all views eco-views
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo_eco.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \

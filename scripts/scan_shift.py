@@ -12,7 +12,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "checks"
+# Let a second checker of the same copy work in a folder of its own
+BUILD = Path(os.environ.get("CHECKS_BUILD", ROOT / "build" / "checks")).resolve()
 FLOW_BUILD = ROOT / "build" / "flow"
 STAGES = ["place", "cts", "groute", "droute", "final"]
 MACROS = ["fakeram7_64x256", "fakeram7_256x256"]

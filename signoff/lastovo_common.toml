@@ -1,4 +1,4 @@
-# Macros, modes, crossings and scan of every Lastovo configuration
+# Macros, crossings and scan of every Lastovo configuration
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -7,14 +7,6 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lastovo_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lastovo_shift.sdc"]
 
 # Resets
 [[crossing]]

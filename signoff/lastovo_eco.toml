@@ -1,6 +1,15 @@
 include = ["signoff/lastovo.limits.toml", "signoff/lastovo_common.toml"]
 design = "build/eco/design.json"
 
+# Modes of releases 1.0 and 1.1
+[[mode]]
+name = "func"
+sdc = ["constraints/lastovo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lastovo_shift.sdc"]
+
 [files]
 synth = "build/eco/synth/lastovo.v"
 def = "build/eco/flow/final/lastovo.def"
