@@ -16,7 +16,7 @@ include grade/grade.mk
 .PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff signoff-1.0 \
   signoff-1.1 signoff-1.2 release release-1.1 release-1.0 own-checks check-final
 
-all: synth place report picture check
+all: synth place report picture check eco-final grade-final grade-picture
 
 # Regenerate the code, schedule and case files
 gen:
