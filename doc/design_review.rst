@@ -7,7 +7,8 @@ failing case that was shown, its severity, the fix that the specification
 carries, and the test or run that covers it. The last column states the
 result where a run has been made, and says "not yet run" otherwise. Rows R12
 and R13 were found in a second reading of the plan and the requirements, made
-after the RTL was written.
+after the RTL was written, and rows R14 to R17 in a reading of the plan for
+the 1,200 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +196,61 @@ after the RTL was written.
        ``test=first_cycle``). On the earlier RTL they fail ("in_ready changed
        0.700 ns after the last rising clk edge, rst_n 0"); on the fixed RTL
        all 12 runs pass.
+   * - R14
+     - Port budgets at 833 ps (the 1,200 MHz grade). From release 1.0's
+       margins, ``in_ready`` and ``out_valid`` take 374.4 ps against 353 ps,
+       ``stat_*`` 328.3 ps against 303 ps, and ``in_valid`` and ``out_ready``
+       352.8 ps against 353 ps.
+     - high
+     - All three port groups count as failing at the start. Release 1.0's
+       routed database is timed at 833 ps with the grade's constraints, and
+       the worst paths of each group are split into cell and net delay. The
+       status and output stream registers are placed at their pins, and the
+       port cones take SLVT cells and sizing. No port gets an exception
+       (Architecture, The 1,200 MHz grade).
+     - run r15 (the split on release 1.0's database: handshake inputs -48.5 ps,
+       handshake outputs -24.4 ps, status -26.2 ps), and the grade's sign-off
+       slack and port checks in run r17 (pass).
+   * - R15
+     - The reset mask crosses the block. ``in_ready`` and ``out_valid`` are
+       gated by the mask of ``u_rst_sync``, which release 1.0 placed about
+       300 um from the stream pins.
+     - high
+     - ``u_rst_sync`` is placed in the stream corner between the two
+       handshake pins. Its ``rst_n`` input stays bounded by one ``clk``
+       period (833 ps) from the west pin, and the core's reset tree is timed
+       from there.
+     - the path from ``u_rst_sync`` to ``out_valid`` in run r15 (-24.4 ps on
+       release 1.0's database) and in the grade's sign-off slack (run r17,
+       pass); ``scripts/check_syncs.py`` holds the four registers in the
+       corner (pass in run r17, and it fails on release 1.0's layout). The
+       bench's access in the first cycle after each reset
+       (``test=first_cycle``) passes on the grade's netlists. The bench's
+       ``test=core_reset`` run can't judge the grade, because the locked
+       bench counts reset edges for a 1.0 ns clock (open, see the pending
+       list).
+   * - R16
+     - Wire can't shorten the worst core paths at 833 ps (``total_c4`` needs
+       75.9 ps, ``group_delta`` 74.7 ps and ``cycle_total`` 62.7 ps more).
+     - medium
+     - The gain is budgeted from SLVT cells and sizing. The SLVT cells of one
+       lane's ``total_c4`` cone times 16, with the monitor and register file
+       added, are held against the 32% cap.
+     - the cell and net split and the SLVT estimate on release 1.0's
+       database (run r15), and the slack at these ends and the SLVT share of
+       the grade's layout (run r17).
+   * - R17
+     - Synchronizer MTBF at 833 ps. The first stage has about 167 ps less to
+       resolve and samples 1.2 times as often.
+     - medium
+     - The specification gives each synchronizer's MTBF at 1,000 and 833 ps
+       for a controller's four blocks, from a circuit simulation of the
+       flip-flops, and the two stages of every synchronizer are placed side
+       by side with no buffer between them.
+     - run r16 (tau 12.0 to 12.3 ps; the lowest MTBF, the request
+       synchronizer at 833 ps, is 1.4e11 years for four blocks, so no third
+       stage is needed), and ``scripts/check_syncs.py`` on the grade's
+       layout (pass in run r17, and it fails on release 1.0's layout).
 
 Mutants that no port sequence shows
 -----------------------------------

@@ -17,6 +17,83 @@ The views described here are those of layout run r09, which their headers
 name. The whole sign-off run r09, from a clean checkout, gave ``SIGNOFF PASS``. Figures that
 rest on the macros' typical-only models are marked as estimates.
 
+Release 1.2, the 1,200 MHz grade
+--------------------------------
+
+Release 1.2 is the 1,200 MHz grade of release 1.1: the same RTL and function,
+laid out again for a ``clk`` period of 833 ps. Take it in place of release
+1.1 where your ECC complex runs at 1.2 GHz. The ports and pins, the pin
+order, the outline, the supply pins and the abstract are those of release
+1.0, and the abstract of the grade equals ``views/lastovo.lef`` below its
+header line, so the floorplan and routing of your top stay as they are. The
+macros and every cell inside the outline may stand elsewhere. Take over the
+grade's own views, which ``make grade-views`` builds into
+``build/grade/views/`` with the same file names as release 1.0's:
+
+============================================ =========================================================
+View                                         Change against release 1.1
+============================================ =========================================================
+``lastovo.gds``                              new layout inside the same outline (run r17)
+``lastovo_ss.lib``, ``lastovo_ff.lib``       new timing models, committed as
+                                             ``views/lastovo_1_2_ss.lib`` and
+                                             ``views/lastovo_1_2_ff.lib``
+``lastovo_ss.spef``, ``lastovo_ff.spef``     new parasitics
+``lastovo.v``, ``lastovo_lvs.v``             new netlists and scan chains (eight, of 1,788 to 1,789
+                                             flip-flops)
+``lastovo_func.sdc``, ``lastovo_shift.sdc``  the grade's constraints (``constraints/lastovo_1200_*.sdc``),
+                                             with ``clk`` at 833 ps and every one-period bound at 833 ps
+``slices.tcl``, ``sites.csv``                the grade's slice placement
+``pin_order.txt``                            unchanged
+============================================ =========================================================
+
+The external delays that the block assumes stay those of release 1.0 in
+picoseconds (the timing budgets below), so at 833 ps the block keeps 403 ps
+for the streams, 353 ps for the handshakes and 303 ps for the status inside
+it. The register port on ``reg_clk`` and scan shift are unchanged. At the
+smallest input transition and load, the largest changes of each port group
+against the release 1.1 models are these (``scripts/compare_models.py``,
+run r17, with the clock to output taken from the delay tables alone):
+
+=================== ====================== ================ ================
+Ports               Arc                    SS (ps)          FF (ps)
+=================== ====================== ================ ================
+Stream data in      setup, hold            -118.9, +105.4   +43.1, -39.5
+Handshakes in       setup, hold            -97.5, +29.1     -50.6, +17.9
+Register port in    setup, hold            +236.3, -208.4   +120.5, -101.0
+Stream data out     clock to output        -74.5            -23.3
+Handshakes out      clock to output        -105.3           -38.3
+Status              clock to output        -156.8           -65.3
+Register port out   clock to output        +218.4           +107.2
+Scan                setup, hold            -67.8, +63.4     -30.9, +31.5
+Scan                clock to output        -122.2           -49.2
+=================== ====================== ================ ================
+
+The status, handshake and output stream registers stand next to their pins,
+so their clock to output falls, and the stream inputs reach registers sooner,
+so their hold requirement at SS rises by up to 105 ps. Meet it at the top
+with the clock and data skew you budget for the block's inputs; the block's
+own sign-off checks hold against an external minimum delay of 0 from the
+registers' mean clock arrival. The register port moved from the west end of
+the block to the middle of the south edge, so its setup and clock to output
+grow by about 220 ps at SS. Both stay well inside the register port's 4 ns
+budget (2,080 ps inside the block). The clock's insertion delay in the models
+grows by up to 23.2 ps at SS and 5.2 ps at FF (``max_clock_tree_path`` and
+``min_clock_tree_path`` of ``clk``), and ``reg_clk``'s by up to 34.8 ps at SS.
+
+Power in the workload rises from 90.5 mW to 104.1 mW (estimate, run r17),
+and the static IR drop from 0.36% to 0.40%. Budget the supply for the grade's
+figure.
+
+``REVISION`` reads 0x0000_0101 in the grade, as in release 1.1, because the
+RTL is the same. Software can't tell the grade from release 1.1 by a
+register, and needs none, since both behave alike cycle for cycle. Tell them
+apart by the controller's own part configuration.
+
+The grade is not signed off. Every check of its layout passes, but three
+runs of release 1.1's locked testbench can't run at 833 ps, so the sign-off
+command leaves the bench, coverage, mutant and gate-level checks open (run
+r17, and the README).
+
 Release 1.1
 -----------
 

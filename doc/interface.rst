@@ -11,7 +11,7 @@ Ports
 ==================== ===== ===== ================================================================
 Port                 Width Dir   Function
 ==================== ===== ===== ================================================================
-``clk``              1     in    core clock, 1.0 GHz
+``clk``              1     in    core clock, 1.0 GHz (1.2 GHz in release 1.2)
 ``rst_n``            1     in    core reset, active low, synchronized to ``clk``
 ``reg_clk``          1     in    register-port clock, 250 MHz, asynchronous to ``clk``
 ``reg_rst_n``        1     in    register-port reset, active low, synchronized to ``reg_clk``
@@ -113,7 +113,7 @@ Address Name            Type Reset          Contents
 0x0C    ``LAST_STATUS`` RO   0              last decode: bits 7:0 iterations, 19:8 unsatisfied checks,
                                             20 converged, 21 gave up, 22 frame error
 0x0D    ``CORRECTED``   RO   0              last decode: bits 14:0 code bits changed by the decode
-0x0E    ``REVISION``    RO   0x00000101     release of the block, 0x101 for release 1.1
+0x0E    ``REVISION``    RO   0x00000101     release of the function, 0x101 for releases 1.1 and 1.2
 ======= =============== ==== ============== =========================================================
 
 The counters are 32 bits and wrap. A decode's cycles are counted from the
@@ -136,7 +136,10 @@ the ``stat_*`` outputs, and holds until the next decode stops.
 
 ``REVISION`` was added in release 1.1 together with ``CORRECTED``. In release
 1.0 both addresses read 0, as every unlisted address does, so software can
-tell the releases apart by reading ``REVISION``.
+tell the releases apart by reading ``REVISION``. Release 1.2 is the 1,200 MHz
+grade of release 1.1, a layout of the same RTL for a ``clk`` of 833 ps, and
+``REVISION`` reads 0x00000101 in it too. The two behave alike at every port,
+cycle for cycle, so no register tells them apart.
 
 ``LLR_TABLE``, ``OFFSET``, ``MAX_ITER`` and ``GIVE_UP`` are copied into
 per-codeword registers when the first beat of a codeword is accepted. A write

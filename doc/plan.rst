@@ -514,3 +514,133 @@ only an inverted output, so the chains invert. A chain that passes from
 ``reg_clk`` flip-flops to ``clk`` flip-flops does so through a lockup latch.
 The reset synchronizers stay off the chains, and no chain ends on a
 synchronizer's first stage.
+
+The 1,200 MHz grade
+-------------------
+
+The 1,200 MHz grade is a second layout of release 1.1's function for a
+controller whose ECC complex runs ``clk`` at 833 ps. Its RTL is release 1.0's
+with the release 1.1 patches applied, unchanged, and so is its testbench. The
+grade keeps the outline, the pins, the pin order, the supply pins and the
+abstract of release 1.0, so it replaces release 1.1 in place. Inside the
+outline it has its own synthesis, placement, clock tree and routing, made by
+``make grade-final`` with the settings of ``flow/config_1200.mk``, which
+includes those of release 1.0 and changes what the table below lists.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+=========================== ============================ ============================
+Target                      Release 1.1                  1,200 MHz grade
+=========================== ============================ ============================
+``clk`` at SS               1,000 ps                     833 ps
+Uncertainty (setup, hold)   30 ps, 8 ps                  30 ps, 8 ps
+On-chip variation           5% on cells and wires        5% on cells and wires
+``reg_clk``, scan shift     4.0 ns, 5.0 ns               4.0 ns, 5.0 ns
+Iteration time              1,085 cycles, 1.09 us        1,085 cycles, 0.90 us
+=========================== ============================ ============================
+
+The external delays stay those of release 1.0 in picoseconds, because the
+buffer manager's clock to output and wire do not shrink with the period. The
+port budgets inside the block, counted from the registers' mean clock arrival,
+are therefore the period less the external delay and the setup uncertainty:
+
+============================= ================ ================= =================
+Ports                         External delay   Budget at 1.0 ns  Budget at 833 ps
+============================= ================ ================= =================
+Stream data in and out        400 ps           570 ps            403 ps
+Handshakes in and out         450 ps           520 ps            353 ps
+Status                        500 ps           470 ps            303 ps
+Scan data in and out          40% of the clock 570 ps            470 ps
+Register port on ``reg_clk``  1.8 ns           2,080 ps          2,080 ps
+============================= ================ ================= =================
+
+A read path from a macro has 833 - 240 - 30 = 563 ps (218 ps clock to
+output with the 10% derate of a typical-only view) plus the advance of the
+macros' clock taps, and a path into a macro 833 - 55 - 30 = 748 ps less that
+advance. Every ``set_max_delay`` that bounds a crossing or a held value by one
+``clk`` period is 833 ps, and so is the bound on the wire from ``rst_n`` to the
+first stage of ``u_rst_sync``.
+
+At 833 ps ``clk`` and ``reg_clk`` have no common period within the timer's
+reach, so it would pair edges a few picoseconds apart on any path between them
+that no bound covers. In functional mode only the scan chains cross between
+the clocks outside those bounds, at a chain's entry from ``scan_in`` and at
+its lockup latch. These hops are bounded to one ``clk`` period as well, with
+no hold check, because ``scan_en`` is held low and no scan input is selected.
+Shift mode, where both clocks run at 5 ns, times the chains in full.
+
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's routed database, timed at 833 ps with the grade's constraints,
+misses in the lane sums, the monitor, the register file, the handshakes and
+the status (run r15). Nearly all of the delay is in cells: the core paths
+spend 800 ps or more in cells and under 20 ps in wires, and the worst
+handshake and status paths run through cells that drive wires of 150 to
+200 um. The grade changes the following, and nothing else, against release
+1.0:
+
+* Synthesis runs at the grade's period from the patched copy, with the same
+  script, and maps with all three threshold voltages as before. The
+  equivalence proof of its netlist is ``make grade-equiv``.
+* The four registers of the core reset synchronizer ``u_rst_sync`` are placed
+  in the stream corner at the south edge, between ``out_valid``
+  (x = 307.1 um) and ``in_ready`` (x = 321.5 um), so that its mask reaches the
+  two handshake outputs in a few micrometres. Its ``rst_n`` input crosses from
+  the west pin within its 833 ps bound, and the core's synchronous reset tree
+  is timed from there.
+* The two stages of every synchronizer are placed side by side in one row,
+  with only the inverter that the flip-flop's inverted output needs between
+  them and no buffer. The core reset synchronizer is placed before global
+  placement, and the other four pairs after it, where the placer put them.
+* The registers that drive the status outputs and the output stream are
+  placed at their pins before global placement. The handshake registers and
+  the input stream's registers are left to the placer, which keeps them near
+  their pins. Placing those at their pins too lost 24 ps at the worst path
+  (run r17).
+* The macros take their clock three buffer levels above the register
+  leaves, one more than in release 1.0, which moves their advance from about
+  16 to 34 ps at FF and to 68 ps at SS. With two levels, 383 macro inputs
+  missed the hold margin after the tree and took 771 hold buffers, while the
+  write paths into the macros kept 100 ps of slack.
+* The macros, the slices and the pins stay where release 1.0 put them.
+
+The threshold voltages follow the paths: synthesis at 833 ps picks SLVT cells
+for the critical cones, and the router's repair swaps or sizes the rest.
+Flip-flops, latches and clock gates stay LVT, so that hold at FF is not made
+harder. On release 1.0's database at 833 ps, the cells on failing paths of
+one lane's ``total_c4`` cone times 16, with those of the monitor, the register
+file and the port cones, come to 516 (about 1% of the cells), and all the cells
+of those cones to 3,288 (about 6%), against the specification's cap of 32%
+(run r15). The grade's layout uses 2,591 SLVT cells, 4.6% of its 56,276 cells,
+which the project's Vt check holds to the cap (run r17).
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+============================ ============ ========== ========== ========== ==========
+Synchronizer                 Data edges   1,000 ps,  1,000 ps,  833 ps,    833 ps,
+                             per second   one block  4 blocks   one block  4 blocks
+============================ ============ ========== ========== ========== ==========
+``u_rst_sync``               2            4.2e26     1.0e26     3.2e20     8.0e19
+``u_reg_rst_sync``           2            1.3e132    3.3e131    1.3e132    3.3e131
+``u_regport.u_request_sync`` 8.33e7       5.7e17     1.4e17     5.6e11     1.4e11
+``u_regport.u_done_sync``    8.33e7       4.1e121    1.0e121    4.1e121    1.0e121
+``u_regport.u_ready_sync``   2            1.7e129    4.3e128    1.7e129    4.3e128
+All five                                  5.7e17     1.4e17     5.6e11     1.4e11
+============================ ============ ========== ========== ========== ==========
+
+The table gives each synchronizer's MTBF in years at SS (0.63 V, 100 C), with
+``clk`` at 1,000 ps and 833 ps and ``reg_clk`` at 4.0 ns in both. The
+resolution time constant (12.0 to 12.3 ps) and window (2.8 ps for the reset
+synchronizers' ``DFFHQNx1``, 3.7 ps for the register port's ``SDFHx1``) come
+from a circuit simulation of both flip-flops with the PDK's SS models
+(``sim/mtbf/dff_metastability.sp``, run by ``scripts/mtbf.py``, run r16). The
+resolution time is the period less the simulated clock to the second stage's
+D, the library setup and the setup uncertainty, for two abutted flip-flops
+with no buffer between them. ``request`` and ``done`` are taken to toggle
+twice in each access at the fastest rate of one access per six ``reg_clk``
+cycles, and each reset pin and ``core_ready`` to assert and release once a
+second. No figure calls for a third stage, because the lowest, the request
+synchronizer at 833 ps, is 1.4e11 years for the controller's four blocks.

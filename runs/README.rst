@@ -121,3 +121,27 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082 and 9,156
+   * - `r15 <r15_grade_budgets.rst>`_
+     - release 1.0's routed database timed at the 1,200 MHz grade's 833 ps, paths split into cell and wire delay
+     - -96.6 (router's timer, flow extraction)
+     - not summed
+     - +10.9 at SS (FF not timed)
+     - as in r10
+     - as in r10
+     - 9,082 (54,282 cells)
+   * - `r16 <r16_synchronizer_mtbf.rst>`_
+     - circuit simulation of the synchronizer flops at SS, MTBF at 1,000 and 833 ps
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+   * - `r17 <r17_grade_layout.rst>`_
+     - 1,200 MHz grade: five layout trials to GDS and two whole sign-off runs of lastovo_1200 (SIGNOFF OPEN: three runs of the locked bench can't run at 833 ps)
+     - +44.9 (sign-off, at 833 ps)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 9,239 (56,276 cells)

@@ -7,15 +7,52 @@ reads and returns the 1,792-byte payload with a status. Sixteen lanes take one
 residue class of a block column a cycle, and a monitor counts unsatisfied
 checks to stop at zero or give up when the count stops falling. The block
 `lastovo` is hardened flat on ASAP7 at 1.0 GHz, with ten SRAM macros and its
-datapath registers placed in 16 lane slices.
+datapath registers placed in 16 lane slices, and in a 1,200 MHz grade laid
+out again in the same outline.
 
-![Routed layout](doc/layout.png)
+![Layout of the 1,200 MHz grade by unit and slice, run r17](doc/layout_1_2.png)
+
+The picture shows the layout of the 1,200 MHz grade (run
+[r17](runs/r17_grade_layout.rst)) with its wires left out: the ten macros,
+the 16 lane slices between the macro rows, the units around them, and the
+core reset synchronizer (red) in the stream corner at the south east.
 
 ## Releases
 
 Each release is named by the commit that was signed off; the release notes
 (`doc/release_notes.rst`) list them with the runs that signed them off. The
 repository carries no tags, so use the commit.
+
+### Release 1.2, the 1,200 MHz grade (not signed off)
+
+Release 1.2 is the 1,200 MHz grade of release 1.1: the same RTL, function and
+testbench, laid out again for a `clk` period of 833 ps, with every other
+target of the specification as it stands. It keeps release 1.0's outline,
+pins, pin order, supply pins and abstract, so it replaces release 1.1 in
+place, and `REVISION` reads 0x0000_0101 in it as in release 1.1. `make
+grade-final` synthesizes the patched copy at 833 ps and lays it out with
+`flow/config_1200.mk`, which changes against release 1.0 only what the
+specification (section The 1,200 MHz grade) lists: the core reset
+synchronizer in the stream corner, the two stages of every synchronizer
+abutted, the status and output stream registers at their pins, and the
+macros' clock taps one level further up the tree. `make grade-views` builds
+its views into `build/grade/views/`, with the abstract held equal to release
+1.0's, and its timing models are committed as `views/lastovo_1_2_ss.lib` and
+`views/lastovo_1_2_ff.lib`.
+
+The grade is not signed off. Its whole sign-off run passes every check of the
+layout (timing at 833 ps with +44.9 ps of setup and +3.7 ps of hold, frozen
+pins and outline, equivalence, LVS, DRC, IR drop, power), and every own check
+passes on its layout ([r17](runs/r17_grade_layout.rst)). But the sign-off
+command gives `SIGNOFF OPEN`, because three of the twelve runs of release
+1.1's testbench, which is locked, can't run at any `clk` period but 1.0 ns:
+`test=registers` stops on its own check that `reg_clk` is a whole number of
+`clk` periods, `test=core_reset` counts reset edges for a 1.0 ns clock, and
+`test=port_reset` computes a negative delay. `tb/pending` lists them, with
+the coverage, mutant and gate-level checks that need every run to pass. The
+register port probe, the core reset sequence and the port reset sweep are
+therefore unverified at 833 ps. A bench that runs at 833 ps needs a change to
+the locked bench.
 
 ### Release 1.1
 
@@ -60,8 +97,8 @@ LVS and for simulation, the signed-off SDCs, the pin order and the slice
 script. The abstract and both models are also committed in `views/`, and
 the sign-off run holds them equal to the built ones. The integration notes
 (`doc/integration.rst`) tell the chip team how to instantiate, clock, reset,
-program, power, route over and scan the block, and what changed in release
-1.1.
+program, power, route over and scan the block, and what changed in releases
+1.1 and 1.2.
 
 ## Targets and results
 
@@ -100,6 +137,27 @@ The figures of this table name the run that made them; the run records in
 | Power | none given | 90.5 mW in the sustained workload (estimate) |
 | Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars from a clean checkout, own checks pass ([r13](runs/r13_release_1_1.rst)) |
 
+The 1,200 MHz grade changes these figures (run
+[r17](runs/r17_grade_layout.rst), `make grade-signoff`, against release 1.1
+of run [r14](runs/r14_signoff_both_releases.rst)):
+
+| Target | Specification | 1,200 MHz grade |
+|---|---|---|
+| Core clock | 833 ps at SS, 30 ps uncertainty, 5% OCV | setup WNS +44.9 ps, TNS 0 (release 1.1: +78.1 ps at 1,000 ps) |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +3.7 ps |
+| Scan shift at 200 MHz | met | setup WNS +163.8 ps at SS |
+| Port budgets | the specification's port delays in ps: 403 ps for the streams, 353 ps for the handshakes, 303 ps for the status inside the block | all met; worst margins +84.9 ps input stream, +141.2 ps output stream, +41.9 ps handshake inputs, +76.0 ps handshake outputs, +60.2 ps status (router's timer) |
+| Iteration time | at most 1,152 cycles | 1,085 cycles (0.90 us) |
+| Size | about 50,000 cells, at most 100,000 | 50,149 cells after synthesis, 56,276 routed |
+| Outline | release 1.0's, die at most 53,400 um2 | 326.70 x 163.35 um, pins, pin order and abstract equal to release 1.0's; 53.5% utilization |
+| SLVT share | at most 32% of cells | 4.6% |
+| Slices | every slice register within 2 um of its site | all on their site |
+| Scan | eight balanced chains that shift | 8 chains of 1,788 to 1,789 flops; all shift in simulation |
+| Synchronizers | stages abutted, MTBF given | all five pairs abutted with no buffer; lowest MTBF 1.4e11 years for four blocks ([r16](runs/r16_synchronizer_mtbf.rst)) |
+| Static IR drop | at most 2% per rail | 0.40% (estimate) |
+| Power | none given | 104.1 mW in the sustained workload (estimate; release 1.1: 90.5 mW) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF OPEN`: 26 checks pass, bench, coverage, mutants and gatesim open on three runs of the locked bench; own checks pass |
+
 ## What is closed and what is open
 
 The RTL was frozen at commit 5001e5b and changed after that for two faults of
@@ -124,7 +182,15 @@ abstract and timing models are committed in `views/`. For release 1.1: the
 register specification, the patches (RTL, bench, model, generator, cases),
 the scripted ECO on the routed 1.0 database, its sign-off configuration
 with the frozen check and goals, the 1.1 views with the abstract held
-equal to 1.0's, and the integration notes on what changed.
+equal to 1.0's, and the integration notes on what changed. For the 1,200 MHz
+grade: its constraints, the timing of release 1.0's database at 833 ps with
+each path split into cell and wire delay (run r15), the synchronizer MTBF from
+a circuit simulation of the flip-flops (run r16), the specification's section
+on the grade and review rows R14 to R17, synthesis at 833 ps with its
+equivalence proof, the floorplan changes, the layout to a routed GDS whose
+sign-off checks of the layout all pass, the project's own checks on it, its
+views and committed models, the readable picture, and the integration notes
+on how its port timing differs from release 1.1's.
 
 Open:
 
@@ -153,6 +219,22 @@ Open:
 * The patched testbench checks the exact edge at which `CORRECTED` changes
   only in its registers run, and its check during the next codeword's
   decode proves little when that decode runs no iteration.
+* Release 1.2 is not signed off: three runs of release 1.1's locked
+  testbench (`test=registers`, `test=core_reset`, `test=port_reset`) fail at
+  every `clk` period but 1.0 ns, also with release 1.0's RTL and bench, so the
+  sign-off command leaves the bench, coverage, mutant and gate-level checks
+  open (`tb/pending`, run r17). The grade's register port probe, core reset
+  sequence and port reset sweep are unverified at 833 ps until the bench is
+  changed.
+* Release 1.2: hold is met by 3.7 ps, at the scan input of a rotator
+  register. The register port moved to the middle of the south edge, so its
+  models' setup and clock to output grow by about 220 ps at SS, within the
+  2,080 ps budget, and the stream inputs' hold requirement at SS grows by up to
+  105 ps (integration notes). Power rises to 104.1 mW (estimate).
+* Release 1.2: the SLVT estimate of review row R16 (run r15) was made while
+  the first layout of the grade ran, not before it. The synchronizer MTBF
+  assumes abutted flip-flops with 1 fF of wire; the grade's own QN nets were
+  not extracted into the simulation, which ran at SS only.
 
 ## Building and testing
 
@@ -164,8 +246,10 @@ It runs the model and generator tests, the sign-off command's lock, design,
 bench, coverage and mutant checks, the bench at 8 lanes, synthesis, the equivalence
 proof, the layout through detailed placement with the placement and supply
 checks, the floorplan, scan and slice checks, the early sign-off run on
-the placed design, and the lock, design and bench checks of the release 1.1
-configuration on the patched copy. It took 13 minutes on 15 cores at commit 39aa394. CI runs it through
+the placed design, the lock, design and bench checks of the release 1.1
+configuration on the patched copy, and for the 1,200 MHz grade its synthesis,
+equivalence proof, layout through detailed placement with the floorplan,
+scan, slice and synchronizer checks, and its early sign-off run. CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
@@ -174,7 +258,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | synthesis, placement, placed-timing reports, the picture and the checks |
+| `make` | the layouts of releases 1.0, 1.1 and 1.2 to GDS, the placed-timing reports, the pictures and the placement checks |
 | `make gen` | regenerates the code tables, the schedule and the test cases |
 | `make frame-errors` | the model's frame error rate against full min-sum (outside CI, about a minute) |
 | `make bench`, `make bench-lanes8`, `make bench-four-state` | the testbench in the two-state and four-state simulators |
@@ -185,9 +269,13 @@ Other targets:
 | `make eco-source`, `make eco-final` | the patched copy of release 1.1, and its ECO on the routed 1.0 database to GDS |
 | `make eco-views` | the hand-off views of release 1.1 in `build/eco/views/`, with the abstract held equal to 1.0's |
 | `make eco-bench`, `make eco-ci` | the patched testbench, and the ECO configuration's lock, design and bench checks |
-| `make signoff` | both layouts and their views, a whole sign-off run of each configuration and the project's own checks on each layout |
-| `make release` | release 1.1: the ECO's sign-off run with the release bars, its own checks and views |
-| `make release-1.0` | the same for release 1.0 |
+| `make grade-synth`, `make grade-equiv` | synthesis of the patched copy at 833 ps and its equivalence proof |
+| `make grade-place`, `make grade-final`, `make grade-check`, `make grade-early` | the 1,200 MHz grade's layout through placement or to GDS, its placement checks and early sign-off run |
+| `make grade-views`, `make grade-picture` | the grade's views in `build/grade/views/`, with the abstract held equal to 1.0's, and its picture |
+| `make grade-budgets` | release 1.0's database timed at the grade's constraints, with the paths split into cell and wire delay |
+| `make signoff` | all three layouts and their views, a whole sign-off run of each configuration side by side and the project's own checks on each layout |
+| `make release` | release 1.2: the grade's sign-off run with the release bars, its own checks and views |
+| `make release-1.1`, `make release-1.0` | the same for releases 1.1 and 1.0 |
 
 Build products go to `build/`, which can be a link to a cache folder.
 
@@ -207,14 +295,16 @@ live in `tools/`.
 |---|---|
 | `doc/` | specification, interface, integration notes, release notes, design review, layout picture |
 | `eco/` | release 1.1 as patches against the frozen sources, the ECO's make include and its guide |
+| `grade/` | the make include of the 1,200 MHz grade |
+| `sim/` | the circuit simulation deck of the synchronizer flip-flops |
 | `rtl/` | SystemVerilog RTL, one module per file, and the generated code and schedule packages |
 | `model/` | bit-exact reference model and the generated tables |
 | `scripts/` | generators, bench runner, cell count and layout checks |
-| `tb/` | testbench, macro models and the clock-gate cell model for simulation |
+| `tb/` | testbench, macro models, the clock-gate cell model for simulation, and the pending list of the bench |
 | `tests/` | model tests and the test cases (`tests/cases/`) |
-| `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | floorplan, pin order, power grid, scan, slice and placement scripts, and the functional ECO scripts |
+| `constraints/` | SDC of the modes `func` and `shift`, at 1.0 GHz and for the 1,200 MHz grade |
+| `flow/` | floorplan, pin order, power grid, scan, slice and placement scripts, the functional ECO scripts, and the grade's settings and placement scripts |
 | `tools/` | tool layer: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of release 1.0 and of the 1.1 ECO, their shared settings and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO and the 1,200 MHz grade, their shared settings and the locked limits |
 | `runs/` | table of runs and their records |
-| `views/` | committed abstract and timing models of the block, generated by `make views`, and the 1.1 timing models, generated by `make eco-views` |
+| `views/` | committed abstract and timing models of the block, generated by `make views`, and the 1.1 and 1.2 timing models, generated by `make eco-views` and `make grade-views` |
