@@ -595,10 +595,13 @@ handshake and status paths run through cells that drive wires of 150 to
   them and no buffer. The core reset synchronizer is placed before global
   placement, and the other four pairs after it, where the placer put them.
 * The registers that drive the status outputs and the output stream are
-  placed at their pins before global placement. The handshake registers and
-  the input stream's registers are left to the placer, which keeps them near
-  their pins. Placing those at their pins too lost 24 ps at the worst path
-  (run r17).
+  placed at their pins before global placement, within 37 um of them. The
+  handshake and input stream registers are left where the placer puts them,
+  near the loader's and unloader's logic: ``u_unload.valid`` lies 11 um from
+  ``out_valid``, while ``u_load.ready`` and the input stream's registers stand
+  about 137 um from their pins with 42 to 85 ps of margin. Placing all of
+  them at their pins lost 24 ps at the worst path, and the two handshake
+  output registers alone 10 ps (run r17).
 * The macros take their clock three buffer levels above the register
   leaves, one more than in release 1.0, which moves their advance from about
   16 to 34 ps at FF and to 68 ps at SS. With two levels, 383 macro inputs

@@ -9,9 +9,13 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.1     39aa394           ``make release``             r12, r13, r14        the commit that
-                                                                            adds run r14
-1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14        ec4cccb
+1.2     none (the grade   ``make release``             r17, r18, r19        the commit that
+        is not signed                                                       adds run r19
+        off; its runs
+        are of 5de8d85)
+1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r19   the commit that
+                          39aa394: ``make release``)                        adds run r14
+1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r19   ec4cccb
                           fe0fdf6: ``make release``)
 ======= ================= ============================ ==================== ================
 
@@ -20,6 +24,25 @@ for release 1.1 with the release bars, and every own check passed. The
 commits after 39aa394 change only records and documents. Run r14,
 ``make signoff`` on a fresh clone of dc3a3c7, signed off both releases
 again.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1,200 MHz grade of release 1.1. Its RTL, function and
+testbench are release 1.1's, and it is laid out again for a ``clk`` period of
+833 ps with every other target of the specification unchanged (the
+specification, section The 1,200 MHz grade). The outline, pins, pin order,
+supply pins and abstract are release 1.0's, so it replaces release 1.1 in
+place. ``REVISION`` reads 0x0000_0101 in it, as in release 1.1, because the
+two behave alike at every port. The grade is named release 1.2, or the
+1,200 MHz grade of release 1.1, and its views carry the layout run r17 in
+their headers.
+
+The grade is not signed off. Every check of its layout passes, but three runs
+of release 1.1's locked testbench can't run at 833 ps, so the sign-off command
+gives ``SIGNOFF OPEN`` without the release bars and fails with them (runs r17
+and r18). The integration notes (section Release 1.2) tell the chip team what
+to take over and how the port timing differs from release 1.1's.
 
 Release 1.1
 -----------

@@ -11,9 +11,10 @@ place_abutted [list [sync_register u_rst_sync.first_stage*] [sync_register u_rst
   $::env(RESET_SYNC_X) $::env(RESET_SYNC_Y)
 
 # Place the status and output stream registers next to their pins
-# The status budget leaves no time for a long wire after the register. Placing
-# the input stream and handshake registers here as well cost 24 ps at the worst
-# path (run r17), and the placer keeps those near their pins by itself.
+# The status budget leaves no time for a long wire after the register. The
+# input stream and handshake registers are left where the placer puts them:
+# placing them here as well cost 24 ps at the worst path, and the two handshake
+# output registers alone 10 ps (run r17).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set placed 0

@@ -145,3 +145,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,239 (56,276 cells)
+   * - `r18 <r18_release_1_2.rst>`_
+     - release 1.2: make release of the 1,200 MHz grade from a clean checkout, sign-off run with the release bars (SIGNOFF FAIL: the pending bench runs count), own checks and views pass
+     - +44.9 (sign-off, at 833 ps)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 9,239 (56,276 cells)

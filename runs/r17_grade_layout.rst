@@ -58,6 +58,12 @@ and the share of SLVT cells.
      - +5.3 ps
      - 4.6%
      - 99 ahead of 58 after the tree and at the end
+   * - e
+     - as d, with the handshake output registers at their pins too
+     - +22.1 ps
+     - +5.2 ps
+     - 4.9%
+     - not counted
 
 With two levels (trial a) the macros took their clock only 16 ps ahead of
 the registers at FF, and the grade's faster logic brought 383 macro inputs
@@ -83,9 +89,14 @@ ahead of the mean and which took three hold buffers on the way:
 
 Trial d places only the registers that drive the status and the output
 stream (88 registers) and leaves the input stream and handshake registers to
-the placer, which put ``u_load.ready`` and ``u_unload.valid`` within 7 and
-10 um of their pins. The status registers, 110 to 170 um from their pins in
-trial a, now stand 9 to 37 um from them. Trial d is the grade's layout.
+the placer. The status registers, 110 to 170 um from their pins in trial a,
+now stand 9 to 37 um from them. ``u_unload.valid`` lies 11 um from
+``out_valid``, but ``u_load.ready`` and the input stream's registers stand
+about 137 um from their pins, near the loader's logic. Trial e, run after the
+sign-off runs below, also placed the two handshake output registers at their
+pins (``u_load.ready`` 2.4 um and ``u_unload.valid`` 9 um from them), and the
+worst setup fell to +22.1 ps (hold +5.2 ps, SLVT 4.9%). Trial d is the
+grade's layout.
 
 Sign-off runs
 -------------

@@ -52,7 +52,11 @@ command gives `SIGNOFF OPEN`, because three of the twelve runs of release
 the coverage, mutant and gate-level checks that need every run to pass. The
 register port probe, the core reset sequence and the port reset sweep are
 therefore unverified at 833 ps. A bench that runs at 833 ps needs a change to
-the locked bench.
+the locked bench. `make release` on a fresh clone of 5de8d85, with an empty
+build folder, rebuilt the grade's layout byte for byte and its views, and every
+own check passed; with the release bars the pending runs count as failures, so
+the sign-off command gave `SIGNOFF FAIL` with 27 checks passed
+([r18](runs/r18_release_1_2.rst)).
 
 ### Release 1.1
 
