@@ -56,8 +56,9 @@ ci: test-model function-signoff bench-lanes8 synth equiv place report check earl
 # Whole sign-off runs and the project's own checks, of releases 1.0, 1.1 and 1.2
 # The views are built first, since the sign-off runs hold the committed views equal
 # to them. The three releases are signed off side by side, each on a share of the
-# cores. SIGNOFF_ARGS may add --record.
-SIGNOFF_SHARE ?= 5
+# cores. Three runs of five jobs each peaked at 43 GB (run r19), so each takes four.
+# SIGNOFF_ARGS may add --record.
+SIGNOFF_SHARE ?= 4
 
 signoff: all views eco-views grade-views grade-design
 	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1 signoff-1.2 SIGNOFF_CORES=$(SIGNOFF_SHARE)

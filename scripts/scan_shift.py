@@ -13,7 +13,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 # Let a second checker of the same copy work in a folder of its own
-BUILD = Path(os.environ.get("CHECKS_BUILD", ROOT / "build" / "checks")).resolve()
+# The folder is resolved like ROOT, since the paths are printed relative to it.
+if "CHECKS_BUILD" in os.environ:
+    BUILD = Path(os.environ["CHECKS_BUILD"]).resolve()
+else:
+    BUILD = ROOT / "build" / "checks"
 FLOW_BUILD = ROOT / "build" / "flow"
 STAGES = ["place", "cts", "groute", "droute", "final"]
 MACROS = ["fakeram7_64x256", "fakeram7_256x256"]
