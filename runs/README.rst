@@ -153,3 +153,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,239 (56,276 cells)
+   * - `r19 <r19_signoff_three_releases.rst>`_
+     - make signoff of releases 1.0, 1.1 and 1.2 side by side from a clean checkout (SIGNOFF PASS, PASS, OPEN); release 1.0's scan and reset checks stopped on a path fault, fixed in 8336c04 and passed on the same build
+     - +90.8, +78.1 and +44.9 (sign-off)
+     - 0
+     - +3.0, +3.0 and +3.7 (sign-off)
+     - 0
+     - 0
+     - 9,082, 9,156 and 9,239

@@ -57,6 +57,14 @@ build folder, rebuilt the grade's layout byte for byte and its views, and every
 own check passed; with the release bars the pending runs count as failures, so
 the sign-off command gave `SIGNOFF FAIL` with 27 checks passed
 ([r18](runs/r18_release_1_2.rst)).
+`make signoff` on a fresh clone of 0f21385 rebuilt all three releases, with
+the final DEFs of releases 1.0 and 1.1 byte-equal to those before the grade's
+changes to the shared flow files, and signed them off side by side:
+`SIGNOFF PASS` for releases 1.0 and 1.1 and `SIGNOFF OPEN` for the grade on
+the three bench runs. Release 1.0's scan and reset checks stopped there on a
+path fault of the grade's change to the scan check, which commit 8336c04
+mends; on the same build every own check of the three layouts then passed
+([r19](runs/r19_signoff_three_releases.rst)).
 
 ### Release 1.1
 
