@@ -252,7 +252,7 @@ View                                         Contents
 ``slices.tcl``, ``sites.csv``                slice placement script and the sites that it places
 ============================================ =========================================================
 
-Three make targets build the views:
+These make targets build the views:
 
 ======================= ==================================================================
 Target                  What it does
@@ -261,11 +261,15 @@ Target                  What it does
                         missing or empty
 ``make eco-views``      builds the views of release 1.1 into ``build/eco/views/``, and
                         fails when its abstract differs from release 1.0's
-``make signoff``        builds both layouts and their views, then runs the whole sign-off
-                        run and the project's own checks on each routed design
-``make release``        signs off release 1.1 with the release bars, in which nothing may
-                        be open, runs its own checks and lists its views again
-``make release-1.0``    the same for release 1.0
+``make grade-views``    builds the views of release 1.2, the 1,200 MHz grade, into
+                        ``build/grade/views/``, and fails when its abstract differs from
+                        release 1.0's
+``make signoff``        builds the three layouts and their views, then runs the whole
+                        sign-off run and the project's own checks on each routed design
+``make release``        judges release 1.2 with the release bars, in which nothing may be
+                        open, runs its own checks and lists its views again
+``make release-1.1``,   the same for releases 1.1 and 1.0
+``make release-1.0``
 ======================= ==================================================================
 
 A whole sign-off run fails when the committed abstract and models differ

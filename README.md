@@ -79,8 +79,8 @@ place of every 1.0 cell are unchanged. `make eco-views` builds the 1.1 views
 into `build/eco/views/`, and the 1.1 timing models are committed as
 `views/lastovo_1_1_ss.lib` and `views/lastovo_1_1_ff.lib`.
 
-Release 1.1 is signed off at commit 39aa394. `make release` on a fresh
-clone of that commit, with an empty build folder, built both layouts, the
+Release 1.1 is signed off at commit 39aa394. `make release` (today `make
+release-1.1`) on a fresh clone of that commit, with an empty build folder, built both layouts, the
 ECO and the views, and ran the ECO configuration's whole sign-off run with
 the release bars: `SIGNOFF PASS` with nothing pending, and every own check
 passed on the ECO's layout ([r13](runs/r13_release_1_1.rst)). The ECO added
