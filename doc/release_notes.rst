@@ -9,13 +9,14 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.2     none (the grade   ``make release``             r17, r18, r19        the commit that
-        is not signed                                                       adds run r19
+1.2     none (the grade   ``make release``             r17, r18, r19, r20   the commit that
+        is not signed                                                       adds run r20
         off; its runs
-        are of 5de8d85)
-1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r19   the commit that
+        are of 5de8d85
+        to 2f56e86)
+1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20   the commit that
                           39aa394: ``make release``)                        adds run r14
-1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r19   ec4cccb
+1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r20   ec4cccb
                           fe0fdf6: ``make release``)
 ======= ================= ============================ ==================== ================
 
@@ -40,8 +41,8 @@ their headers.
 
 The grade is not signed off. Every check of its layout passes, but three runs
 of release 1.1's locked testbench can't run at 833 ps, so the sign-off command
-gives ``SIGNOFF OPEN`` without the release bars and fails with them (runs r17
-and r18). The integration notes (section Release 1.2) tell the chip team what
+gives ``SIGNOFF OPEN`` without the release bars and fails with them (runs r17,
+r18 and r20). The integration notes (section Release 1.2) tell the chip team what
 to take over and how the port timing differs from release 1.1's.
 
 Release 1.1

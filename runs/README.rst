@@ -161,3 +161,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082, 9,156 and 9,239
+   * - `r20 <r20_signoff_three_releases.rst>`_
+     - make signoff of releases 1.0, 1.1 and 1.2 side by side from a clean checkout at 2f56e86 (SIGNOFF PASS, PASS, OPEN), every own check passes
+     - +90.8, +78.1 and +44.9 (sign-off)
+     - 0
+     - +3.0, +3.0 and +3.7 (sign-off)
+     - 0
+     - 0
+     - 9,082, 9,156 and 9,239

@@ -64,7 +64,10 @@ changes to the shared flow files, and signed them off side by side:
 the three bench runs. Release 1.0's scan and reset checks stopped there on a
 path fault of the grade's change to the scan check, which commit 8336c04
 mends; on the same build every own check of the three layouts then passed
-([r19](runs/r19_signoff_three_releases.rst)).
+([r19](runs/r19_signoff_three_releases.rst)). `make signoff` on a fresh
+clone of 2f56e86 then gave the same three verdicts, with every own check
+passing on all three layouts, in 59 minutes
+([r20](runs/r20_signoff_three_releases.rst)).
 
 ### Release 1.1
 
@@ -168,7 +171,7 @@ of run [r14](runs/r14_signoff_both_releases.rst)):
 | Synchronizers | stages abutted, MTBF given | all five pairs abutted with no buffer; lowest MTBF 1.4e11 years for four blocks ([r16](runs/r16_synchronizer_mtbf.rst)) |
 | Static IR drop | at most 2% per rail | 0.40% (estimate) |
 | Power | none given | 104.1 mW in the sustained workload (estimate; release 1.1: 90.5 mW) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF OPEN`: 26 checks pass, bench, coverage, mutants and gatesim open on three runs of the locked bench; own checks pass |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF OPEN`: 27 checks pass, bench, coverage, mutants and gatesim open on three runs of the locked bench; own checks pass ([r20](runs/r20_signoff_three_releases.rst)); with the release bars `SIGNOFF FAIL` ([r18](runs/r18_release_1_2.rst)) |
 
 ## What is closed and what is open
 
@@ -261,7 +264,8 @@ checks, the floorplan, scan and slice checks, the early sign-off run on
 the placed design, the lock, design and bench checks of the release 1.1
 configuration on the patched copy, and for the 1,200 MHz grade its synthesis,
 equivalence proof, layout through detailed placement with the floorplan,
-scan, slice and synchronizer checks, and its early sign-off run. CI runs it through
+scan, slice and synchronizer checks, and its early sign-off run. It took 19
+minutes on 15 cores from a fresh clone of 8336c04, with an empty HOME. CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
