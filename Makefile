@@ -13,7 +13,7 @@ include tests/checks.mk
 include eco/eco.mk
 include grade/grade.mk
 
-.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state function-signoff early ci signoff signoff-1.0 \
+.PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state bench-periods function-signoff early ci signoff signoff-1.0 \
   signoff-1.1 signoff-1.2 release release-1.1 release-1.0 own-checks check-final
 
 all: synth place report picture check eco-final grade-final grade-picture
@@ -41,6 +41,19 @@ bench-lanes8:
 
 bench-four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" $(PYTHON) scripts/run_bench.py --jobs 4 --four-state
+
+# Every run at several clk periods, on release 1.0 and on release 1.1's patched copy
+BENCH_PERIODS_1_0 ?= 1.0 0.833
+BENCH_PERIODS_1_1 ?= 1.0 0.9 0.833 0.75
+
+bench-periods: $(ECO_SRC)/done
+	@status=0; \
+	echo "bench-periods: release 1.0 at $(BENCH_PERIODS_1_0) ns"; \
+	$(PYTHON) scripts/run_bench.py --jobs 8 --folder periods $(addprefix --period ,$(BENCH_PERIODS_1_0)) || status=1; \
+	echo "bench-periods: release 1.1 at $(BENCH_PERIODS_1_1) ns"; \
+	(cd $(ECO_SRC) && $(PYTHON) scripts/run_bench.py --jobs 8 --folder periods \
+	  $(addprefix --period ,$(BENCH_PERIODS_1_1))) || status=1; \
+	exit $$status
 
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 function-signoff:

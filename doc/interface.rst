@@ -87,10 +87,52 @@ An access is a four-phase handshake on ``reg_clk``:
 #. The requester lowers ``reg_req``.
 #. The block lowers ``reg_ack``. A new request may then be raised.
 
-An access takes about 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. After a
-core reset the core side waits 32 ``clk`` cycles before it performs a request,
-and after a register-port reset the front end waits 4 ``reg_clk`` cycles, so
-the first access after power-on takes about 14 ``reg_clk`` cycles.
+Access latency
+~~~~~~~~~~~~~~
+
+The two clocks are asynchronous, so the latency is counted in rising
+``reg_clk`` edges and holds at any phase between them. Call edge R the first
+edge at which the front end sees ``reg_req`` high. The request level crosses
+into ``clk`` through a two-stage synchronizer, and the core side performs the
+access at the third rising ``clk`` edge after edge R, or at the fourth when
+edge R falls in the synchronizer's setup or hold window (about 50 ps). The
+completion crosses back through a two-stage synchronizer, whose first stage
+samples it at the first ``reg_clk`` edge after it. ``reg_ack`` rises just after
+the fourth edge after that one. For ``clk`` periods from 833 ps to 1.0 ns and a
+``reg_clk`` period of 4.0 ns, three ``clk`` periods and the window are shorter
+than one ``reg_clk`` period, so the completion is always sampled at edge R + 1
+and ``reg_ack`` rises just after edge R + 4.
+
+After a core reset the core side performs no request before ``clk`` edge B + 35:
+it leaves reset at edge B + 3 and then waits 32 cycles. The front end sees the
+core side ready at the second ``reg_clk`` edge after ``clk`` edge B + 34, or at
+the third when the first one meets the synchronizer's window, and takes a
+waiting request at the next edge. After a register-port reset the front end
+leaves reset at ``reg_clk`` edge B + 3, waits 4 cycles and takes a request from
+edge B + 7 on. When both resets are released together, as at power-on, the
+later of the two decides.
+
+The table gives the edge at which a requester that samples ``reg_ack`` at rising
+``reg_clk`` edges first sees it high, for any phase, ``clk`` periods from 833 ps
+to 1.0 ns and a ``reg_clk`` period of 4.0 ns.
+
+=================================================== ============================= ===========
+Access                                              Edges counted from            ``reg_ack``
+                                                                                  seen at
+=================================================== ============================= ===========
+Request with both sides out of reset and settled    ``reg_req`` rising            6th
+Request held while the core side is not ready,      ``clk`` edge B + 34 of the    8th or 9th
+after the front end has seen the core reset         core reset
+Request raised as both resets are released          the release                   15th to 18th
+together (power-on)
+=================================================== ============================= ===========
+
+In the last row the core side decides. ``clk`` edge B + 34 comes 34 to 35
+``clk`` periods after the release (34 x 833 ps = 28.3 ns to 35 x 1.0 ns =
+35.0 ns), which is the 8th to 10th ``reg_clk`` edge after it, and the front end
+alone would be ready at the 13th. A request that the front end took before it
+saw a core reset waits on the core side instead, and is acknowledged exactly
+once after the reset ends (see Resets).
 
 Registers
 ~~~~~~~~~

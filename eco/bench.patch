@@ -1,20 +1,22 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5243b40..00fbe90 100644
+index 99f9eb2..4dfffb0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -3,8 +3,9 @@ Testbench
+@@ -3,9 +3,10 @@ Testbench
  
  ``tb/lastovo_tb.sv`` is the self-checking top-level testbench of ``lastovo``. It drives the
  design through its ports alone, as instance ``dut`` with its default parameters, and compares
 -every payload beat and the status of every codeword with the test cases in ``tests/cases/``,
 -which the reference model produced, or with the bench's own decoder where a run changes a
+-codeword or its configuration. It was written from the interface description and the
 +every payload beat, the status and the corrected-bit count of every codeword with the test cases
 +in ``tests/cases/`` (or in the folder that ``+cases=DIR`` names, as the sign-off runs of the
-+patched copy do), which the reference model produced, or with the bench's own decoder where a run changes a
- codeword or its configuration. It was written from the interface description and the
++patched copy do), which the reference model produced, or with the bench's own decoder where a
++run changes a codeword or its configuration. It was written from the interface description and the
  specification, not from the RTL.
  
-@@ -41,6 +42,17 @@ follows both streams and checks, at every rising edge:
+ Each run is one plusargs entry of the bench in ``design.json``. A run prints its progress,
+@@ -43,6 +44,17 @@ follows both streams and checks, at every rising edge:
    ``stat_busy`` and the other ``stat_*`` outputs are 0 from just after edge A + 3;
  * no control output is unknown once the reset has acted.
  
@@ -32,7 +34,7 @@ index 5243b40..00fbe90 100644
  A second monitor on ``reg_clk`` checks that every access gets exactly one ``reg_ack``, that
  ``reg_rdata`` is 0 while ``reg_ack`` is low and stable while it is high, and that both are 0 from
  just after edge A + 1 of a register-port reset to just after edge B + 2. An access raised before
-@@ -82,16 +94,16 @@ in the bench as a reach inside the design, so its runs have no watcher. They pri
+@@ -84,16 +96,16 @@ in the bench as a reach inside the design, so its runs have no watcher. They pri
  rule not checked: this build has no gate watcher``, and the rule is checked by the bench runner
  alone.
  
@@ -52,9 +54,9 @@ index 5243b40..00fbe90 100644
 +payload, status and corrected-bit count. A run that decodes a codeword with a configuration that
 +no case holds takes the expected payload, status and count from it.
  
- ``clk`` takes its period from ``+period_ns`` (1.0 ns by default). ``reg_clk`` runs at 4.0 ns
- and starts 1.63 clk periods in, so that its edges fall 0.13 ns after a ``clk`` edge. The
-@@ -112,13 +124,15 @@ Run                       What it does
+ Clocks and the register-port crossing
+ -------------------------------------
+@@ -138,13 +150,15 @@ Run                       What it does
  ``backpressure``          Four workload codewords with input gaps in 35% of cycles, some long,
                            and ``out_ready`` high in 30 to 80% of cycles with stalls of up to
                            400 cycles. ``+seed`` picks the pattern.
@@ -77,25 +79,26 @@ index 5243b40..00fbe90 100644
  ``midwrite``              Case ``config`` with the next codeword's configuration written
                            during the load or the decode of the one before, alternately. Each
                            codeword must decode with its own configuration, and a read during a
-@@ -240,6 +254,16 @@ The interface description leaves a few points to the bench, which were settled a
+@@ -270,6 +284,17 @@ The interface description leaves a few points to the bench, which were settled a
    by that last residue of the first iteration, so the judgement after it must count their checks
    as satisfied, and the give-up window must start there. The column and the residue follow from
    ``lastovo_sched_pkg`` and the lane count.
 +* The probe decodes of ``registers`` alternate codewords 0 and 2 of case ``limits``, which
-+  differ in status and in count (0 at MAX_ITER 0, 291 after one iteration). ``reg_clk``'s period
-+  is four ``clk`` periods, so a read is performed a fixed number of ``clk`` edges after its
-+  request, and each codeword stops a fixed number of edges after its first beat. The bench
-+  measures that number on a first decode of each codeword, and then places the first beat so
-+  that a request falls the wanted number of edges (the lead) before the stop, which it takes
-+  from ``stat_*``. Halving the lead between 0 and the acknowledge latency gives the longest lead
-+  at which ``LAST_STATUS`` returns the new status (6 edges). ``CORRECTED`` must return the new
-+  count at that lead and the old count at one edge more. A run at another ``+period_ns`` fails
-+  there, since the probes cannot be placed.
++  differ in status and in count (0 at MAX_ITER 0, 291 after one iteration). A read is performed a
++  fixed number of ``clk`` edges after the ``clk`` cycle in which the ``reg_clk`` edge that takes
++  it (edge R) falls, at any phase, and each codeword stops a fixed number of edges after its
++  first beat. The bench measures that number on a first decode of each codeword. It knows the
++  ``reg_clk`` edges ahead, so it offers the first beat at the first ``clk`` edge for which an
++  edge R falls the wanted number of edges (the lead) before the stop, which it takes from
++  ``stat_*``, and raises the request just before that edge R. Halving the lead between 0 and
++  the acknowledge latency gives the longest lead at which ``LAST_STATUS`` returns the new status
++  (2 edges). ``CORRECTED`` must return the new count at that lead and the old count at one edge
++  more.
  * ``mixed_pair`` takes the codeword of case ``limits`` with MAX_ITER 1 and one iteration, and
    runs it with GIVE_UP 0. The case stores it with a GIVE_UP other than 1, which cannot stop a
    decode at its first judgement, so the expected result is the same.
 diff --git a/tb/lastovo_tb.sv b/tb/lastovo_tb.sv
-index 70b2c09..30e972f 100644
+index 56d68a0..3de3ebe 100644
 --- a/tb/lastovo_tb.sv
 +++ b/tb/lastovo_tb.sv
 @@ -26,6 +26,8 @@ module lastovo_tb;
@@ -115,7 +118,7 @@ index 70b2c09..30e972f 100644
  
    // Ports
    logic clk;
-@@ -116,6 +119,7 @@ module lastovo_tb;
+@@ -119,6 +122,7 @@ module lastovo_tb;
    logic [64:0] case_out [MAX_WORDS * OUT_BEATS];
    logic [32:0] case_cfg [MAX_WORDS * 4];
    logic [32:0] case_stat [MAX_WORDS];
@@ -123,7 +126,7 @@ index 70b2c09..30e972f 100644
    logic [32:0] case_frame [MAX_WORDS];
    logic [32:0] case_info [2];
    logic [32:0] timing [4];
-@@ -216,6 +220,25 @@ module lastovo_tb;
+@@ -221,6 +225,25 @@ module lastovo_tb;
    logic [31:0] shadow_max_iter;
    logic [31:0] shadow_give_up;
  
@@ -149,7 +152,7 @@ index 70b2c09..30e972f 100644
    // Register-port reset sequence seen at the ports
    bit port_sequence;
    bit port_power_on;
-@@ -241,6 +264,14 @@ module lastovo_tb;
+@@ -278,6 +301,14 @@ module lastovo_tb;
    bit model_sec [CHECKS];
    bit model_sgn [CHECKS];
    bit model_par [CHECKS];
@@ -164,16 +167,16 @@ index 70b2c09..30e972f 100644
  
    // Report one error
    task automatic error(input string message);
-@@ -345,6 +376,8 @@ module lastovo_tb;
-       end
+@@ -435,6 +466,8 @@ module lastovo_tb;
        after_a = core_fall_edges - int'(core_fall_late);
        after_b = core_rise_edges - int'(core_rise_late);
+       abandon_due = core_sequence && after_a < 2;
 +      if (core_sequence && after_a == 4)
 +        corrected_change(clk_cycle, '0);
        gate_expect_edge(after_a, after_b);
        load_before = load_state;
        payload_before = payload_seen;
-@@ -535,6 +568,7 @@ module lastovo_tb;
+@@ -626,6 +659,7 @@ module lastovo_tb;
            error($sformatf("status changed from %h to %h outside a decode stop", status_prev, status_now));
          else begin
            status_changes++;
@@ -181,7 +184,7 @@ index 70b2c09..30e972f 100644
            if (status_changes > 1)
              error($sformatf("status changed %0d times in one decode", status_changes));
          end
-@@ -550,6 +584,7 @@ module lastovo_tb;
+@@ -641,6 +675,7 @@ module lastovo_tb;
      if (in_valid === 1'b1 && in_ready === 1'b1) begin
        if (load_state == 0) begin
          load_state = 1;
@@ -189,7 +192,7 @@ index 70b2c09..30e972f 100644
          active_word = sender_word;
          in_beat = 0;
          out_beat = 0;
-@@ -562,8 +597,11 @@ module lastovo_tb;
+@@ -653,8 +688,11 @@ module lastovo_tb;
          error($sformatf("beat %0d of codeword %0d taken, the monitor expected beat %0d of codeword %0d",
                          sender_beat, sender_word, in_beat, active_word));
        in_beat++;
@@ -202,7 +205,7 @@ index 70b2c09..30e972f 100644
      end
  
      // Check the payload
-@@ -572,6 +610,10 @@ module lastovo_tb;
+@@ -663,6 +701,10 @@ module lastovo_tb;
          error("out_valid is high with no decoded codeword in the block");
        end else begin
          index = active_word * OUT_BEATS + out_beat;
@@ -213,7 +216,7 @@ index 70b2c09..30e972f 100644
          payload_seen = 1'b1;
          if (out_data !== case_out[index][63:0]) begin
            if (data_mismatches < 3)
-@@ -623,6 +665,51 @@ module lastovo_tb;
+@@ -714,6 +756,51 @@ module lastovo_tb;
        note($sformatf("codeword %0d of %s out, %s", active_word, case_name, status_text(status[22:0])));
    endtask
  
@@ -265,7 +268,7 @@ index 70b2c09..30e972f 100644
    // Register port monitor
    always @(posedge reg_clk) begin : reg_monitor
      bit low;
-@@ -792,11 +879,19 @@ module lastovo_tb;
+@@ -905,11 +992,19 @@ module lastovo_tb;
      #(reg_skew);
    endtask
  
@@ -287,7 +290,7 @@ index 70b2c09..30e972f 100644
      case_name = name;
      case_words = 0;
  
-@@ -806,6 +901,7 @@ module lastovo_tb;
+@@ -919,6 +1014,7 @@ module lastovo_tb;
      foreach (case_out[i]) case_out[i] = {1'b1, 64'b0};
      foreach (case_cfg[i]) case_cfg[i] = {1'b1, 32'b0};
      foreach (case_stat[i]) case_stat[i] = {1'b1, 32'b0};
@@ -295,7 +298,7 @@ index 70b2c09..30e972f 100644
      foreach (case_frame[i]) case_frame[i] = {1'b1, 32'b0};
      foreach (case_info[i]) case_info[i] = {1'b1, 32'b0};
  
-@@ -824,6 +920,7 @@ module lastovo_tb;
+@@ -937,6 +1033,7 @@ module lastovo_tb;
      $readmemh({base, ".out.hex"}, case_out);
      $readmemh({base, ".cfg.hex"}, case_cfg);
      $readmemh({base, ".stat.hex"}, case_stat);
@@ -303,7 +306,7 @@ index 70b2c09..30e972f 100644
      $readmemh({base, ".frame.hex"}, case_frame);
  
      // Check the line counts
-@@ -831,6 +928,7 @@ module lastovo_tb;
+@@ -944,6 +1041,7 @@ module lastovo_tb;
      check_lines({base, ".out.hex"}, count_read_out(), words * OUT_BEATS);
      check_lines({base, ".cfg.hex"}, count_read_cfg(), words * 4);
      check_lines({base, ".stat.hex"}, count_read_stat(), words);
@@ -311,7 +314,7 @@ index 70b2c09..30e972f 100644
      check_lines({base, ".frame.hex"}, count_read_frame(), words);
  
      // Check the frame entries
-@@ -863,6 +961,11 @@ module lastovo_tb;
+@@ -976,6 +1074,11 @@ module lastovo_tb;
      return MAX_WORDS;
    endfunction
  
@@ -323,7 +326,7 @@ index 70b2c09..30e972f 100644
    function automatic int count_read_frame();
      foreach (case_frame[i]) if (case_frame[i][32]) return i;
      return MAX_WORDS;
-@@ -877,9 +980,9 @@ module lastovo_tb;
+@@ -990,9 +1093,9 @@ module lastovo_tb;
    // Load the schedule's iteration times
    task automatic load_timing();
      foreach (timing[i]) timing[i] = {1'b1, 32'b0};
@@ -335,7 +338,7 @@ index 70b2c09..30e972f 100644
        iteration_time = 0;
        return;
      end
-@@ -892,6 +995,22 @@ module lastovo_tb;
+@@ -1005,6 +1108,22 @@ module lastovo_tb;
      return case_cfg[word * 4 + field][31:0];
    endfunction
  
@@ -358,7 +361,7 @@ index 70b2c09..30e972f 100644
    // Process one block column in the bench's decoder
    // Each check of a group meets the column once, so the variables may update the summaries one
    // after the other.
-@@ -910,9 +1029,8 @@ module lastovo_tb;
+@@ -1023,9 +1142,8 @@ module lastovo_tb;
        total = model_llr[v];
        for (int g = 0; g < 4; g++) begin
          int m;
@@ -370,7 +373,7 @@ index 70b2c09..30e972f 100644
          if (init) begin
            if (own[g] == 0) begin
              model_min[check[g]] = 15;
-@@ -1004,6 +1122,7 @@ module lastovo_tb;
+@@ -1117,6 +1235,7 @@ module lastovo_tb;
      bit converged;
      bit gave_up;
      bit frame_error;
@@ -378,7 +381,7 @@ index 70b2c09..30e972f 100644
      last = int'(case_frame[word][9:0]);
      frame_error = case_frame[word][12] || last != IN_BEATS - 1;
  
-@@ -1045,10 +1164,15 @@ module lastovo_tb;
+@@ -1158,10 +1277,15 @@ module lastovo_tb;
        if (iteration >= max_iter)
          break;
        for (int p = 0; p < BLOCK_COLUMNS; p++)
@@ -395,7 +398,7 @@ index 70b2c09..30e972f 100644
      return {frame_error, gave_up, converged, 12'(count), 8'(iteration)};
    endfunction
  
-@@ -1098,9 +1222,9 @@ module lastovo_tb;
+@@ -1211,9 +1335,9 @@ module lastovo_tb;
        for (int beat = 0; beat < OUT_BEATS; beat++)
          if (model_beat(beat) !== case_out[k * OUT_BEATS + beat][63:0])
            differing++;
@@ -408,7 +411,7 @@ index 70b2c09..30e972f 100644
      end
      note($sformatf("bench decoder agrees with the %0d codewords of %s", case_words, case_name));
    endtask
-@@ -1117,8 +1241,9 @@ module lastovo_tb;
+@@ -1230,8 +1354,9 @@ module lastovo_tb;
      for (int beat = 0; beat < OUT_BEATS; beat++)
        case_out[word * OUT_BEATS + beat] = {1'b0, model_beat(beat)};
      case_stat[word] = {10'b0, status};
@@ -420,7 +423,7 @@ index 70b2c09..30e972f 100644
    endtask
  
    // Raise a register request
-@@ -1134,13 +1259,81 @@ module lastovo_tb;
+@@ -1331,13 +1456,81 @@ module lastovo_tb;
    // Lower the request and move the other request inputs, which may change once reg_ack is high
    task automatic reg_lower();
      logic [31:0] noise;
@@ -437,8 +440,8 @@ index 70b2c09..30e972f 100644
      reg_addr = noise[7:0];
 -    reg_wdata = random32();
 +    reg_wdata = data;
-+  endtask
-+
+   endtask
+ 
 +  // Take the register port for the test
 +  // The claims nest. The reader goes first when it waits, and a test section that resets the port
 +  // or places its handshakes holds the port throughout.
@@ -448,8 +451,8 @@ index 70b2c09..30e972f 100644
 +        @(port_reader_waiting or port_reader_active);
 +    end
 +    port_test_depth++;
-   endtask
- 
++  endtask
++
 +  task automatic port_release();
 +    port_test_depth--;
 +  endtask
@@ -503,7 +506,7 @@ index 70b2c09..30e972f 100644
    // Wait for reg_ack at reg_clk edges
    task automatic reg_wait_ack(input logic level, input int limit, output int edges, output logic [31:0] rdata);
      edges = 0;
-@@ -1164,12 +1357,14 @@ module lastovo_tb;
+@@ -1361,12 +1554,14 @@ module lastovo_tb;
    task automatic reg_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
      int edges;
      logic [31:0] ignored;
@@ -518,7 +521,7 @@ index 70b2c09..30e972f 100644
    endtask
  
    // Write a register and keep the bench's copy
-@@ -1219,6 +1414,8 @@ module lastovo_tb;
+@@ -1416,6 +1611,8 @@ module lastovo_tb;
        ADDR_OFFSET: return shadow_offset;
        ADDR_MAX_ITER: return shadow_max_iter;
        ADDR_GIVE_UP: return shadow_give_up;
@@ -527,7 +530,7 @@ index 70b2c09..30e972f 100644
        default: return '0;
      endcase
    endfunction
-@@ -1254,6 +1451,7 @@ module lastovo_tb;
+@@ -1451,6 +1648,7 @@ module lastovo_tb;
      reg_check(ADDR_CODEWORDS, expect_codewords[31:0], {what, ", CODEWORDS"});
      reg_check(ADDR_FAILURES, expect_failures[31:0], {what, ", FAILURES"});
      reg_check(ADDR_ITERATIONS, expect_iterations[31:0], {what, ", ITERATIONS"});
@@ -535,7 +538,7 @@ index 70b2c09..30e972f 100644
    endtask
  
    // Check LAST_STATUS against a codeword
-@@ -1266,6 +1464,7 @@ module lastovo_tb;
+@@ -1463,6 +1661,7 @@ module lastovo_tb;
      expect_codewords = 0;
      expect_failures = 0;
      expect_iterations = 0;
@@ -543,7 +546,7 @@ index 70b2c09..30e972f 100644
      shadow_reset();
    endtask
  
-@@ -1470,14 +1669,15 @@ module lastovo_tb;
+@@ -1670,14 +1869,15 @@ module lastovo_tb;
      logic [31:0] value;
      logic [31:0] patterns [4];
      logic [7:0] writable [4];
@@ -561,7 +564,7 @@ index 70b2c09..30e972f 100644
      load_case("config");
      power_on(1'b1);
  
-@@ -1507,7 +1707,7 @@ module lastovo_tb;
+@@ -1707,7 +1907,7 @@ module lastovo_tb;
      // Write every unmapped address, then read all of them
      note("writing the unmapped addresses");
      for (int a = 0; a < 256; a++) begin
@@ -570,7 +573,7 @@ index 70b2c09..30e972f 100644
          reg_write(a[7:0], 32'hFFFFFFFF ^ (a << 3));
      end
      for (int a = 0; a < 256; a++)
-@@ -1534,6 +1734,175 @@ module lastovo_tb;
+@@ -1734,6 +1934,203 @@ module lastovo_tb;
        check_last_status(i);
      end
      check_counters("after the two-level tables");
@@ -578,18 +581,64 @@ index 70b2c09..30e972f 100644
 +    test_corrected_edge();
 +  endtask
 +
++  // Count the clk edges up to a time, which may lie ahead
++  function automatic int cycle_at(input real at);
++    longint last_ps;
++    longint at_ps;
++    last_ps = longint'(clk_rise_time * 1000.0 + 0.5);
++    at_ps = longint'(at * 1000.0 + 0.5);
++    return clk_cycle + int'((at_ps - last_ps) / (2 * clk_half_ps));
++  endfunction
++
++  // Time of the first rising reg_clk edge after a time
++  function automatic real reg_edge_after(input real at);
++    longint first_ps;
++    longint at_ps;
++    longint period_ps;
++    first_ps = longint'(reg_rise_time * 1000.0 + 0.5);
++    at_ps = longint'(at * 1000.0 + 0.5);
++    period_ps = 2 * reg_half_ps;
++    return (first_ps + ((at_ps - first_ps) / period_ps + 1) * period_ps) / 1000.0;
++  endfunction
++
++  // Tell whether a rising reg_clk edge falls in a clk cycle that lies ahead
++  function automatic bit reg_edge_in_cycle(input int cycle);
++    real cycle_start;
++    cycle_start = clk_rise_time + (cycle - clk_cycle) * clk_period;
++    return cycle_at(reg_edge_after(cycle_start)) == cycle;
++  endfunction
++
++  // Raise a read just before the reg_clk edge that falls in a clk cycle
++  // The request is taken at that edge (edge R), so the core side performs the read a fixed number of
++  // clk edges after the cycle, whatever the phase of reg_clk.
++  task automatic probe_read(input logic [7:0] addr, input int cycle, output logic [31:0] value);
++    int edges;
++    logic [31:0] ignored;
++    while (cycle_at(reg_edge_after($realtime)) < cycle) begin
++      @(posedge reg_clk);
++      #(reg_skew);
++    end
++    if (cycle_at(reg_edge_after($realtime)) != cycle)
++      error($sformatf("probe: no reg_clk edge in clk cycle %0d, the next is in %0d",
++                      cycle, cycle_at(reg_edge_after($realtime))));
++    if (reg_edge_after($realtime) - $realtime < reg_skew)
++      error("probe: the request would be raised within reg_skew of edge R");
++    reg_raise(1'b0, addr, '0);
++    reg_wait_ack(1'b1, 100, edges, value);
++    reg_lower();
++    reg_wait_ack(1'b0, 100, edges, ignored);
++  endtask
++
 +  // Decode a codeword and read a register a number of clk edges before the edge that stops it
 +  // The stop is taken from stat_*, which the monitor sees change one edge after it. The first beat
-+  // is placed so that a reg_clk edge falls that many edges before the stop, as the decode time
-+  // measured on an earlier decode of the codeword predicts. With no lead, the decode time is
-+  // measured and nothing is read.
-+  task automatic probe_decode(input int word, input logic [7:0] addr, input int lead, input int ratio,
-+                              input int reg_phase_cycle, inout int decode_edges, output logic [31:0] value);
++  // is placed so that a reg_clk edge falls in the clk cycle that many edges before the stop, as the
++  // decode time measured on an earlier decode of the codeword predicts. With no lead, the decode
++  // time is measured and nothing is read.
++  task automatic probe_decode(input int word, input logic [7:0] addr, input int lead, inout int decode_edges,
++                              output logic [31:0] value);
 +    int wanted;
 +    int raise_cycle;
 +    int stop_cycle;
-+    int edges;
-+    logic [31:0] ignored;
 +    value = '0;
 +    raise_cycle = -1;
 +    apply_cfg(word);
@@ -598,8 +647,7 @@ index 70b2c09..30e972f 100644
 +
 +    // Place the first beat
 +    if (lead >= 0) begin
-+      wanted = reg_phase_cycle - decode_edges + lead;
-+      while (((clk_cycle + 1 - wanted) % ratio + ratio) % ratio != 0)
++      while (!reg_edge_in_cycle(clk_cycle + 1 + decode_edges - lead))
 +        clk_edges(1);
 +      wanted = clk_cycle + 1;
 +    end
@@ -611,16 +659,9 @@ index 70b2c09..30e972f 100644
 +          if (first_beat_cycle != wanted)
 +            error($sformatf("probe: first beat taken at clk edge %0d, expected %0d", first_beat_cycle, wanted));
 +          raise_cycle = first_beat_cycle + decode_edges - lead;
-+          do
-+            @(posedge reg_clk);
-+          while (clk_cycle < raise_cycle);
++          @(posedge reg_clk);
 +          #(reg_skew);
-+          if (clk_cycle != raise_cycle)
-+            error($sformatf("probe: no reg_clk edge at clk edge %0d, the nearest is at %0d", raise_cycle, clk_cycle));
-+          reg_raise(1'b0, addr, '0);
-+          reg_wait_ack(1'b1, 100, edges, value);
-+          reg_lower();
-+          reg_wait_ack(1'b0, 100, edges, ignored);
++          probe_read(addr, raise_cycle, value);
 +        end
 +      end
 +    join
@@ -654,15 +695,13 @@ index 70b2c09..30e972f 100644
 +  endtask
 +
 +  // Compare the edge at which CORRECTED changes with that of LAST_STATUS and stat_*
-+  // A read is performed a fixed number of clk edges after its request, because reg_clk's period is a
-+  // whole number of clk periods. Probe decodes find the longest lead before the stop at which a
++  // A read is performed a fixed number of clk edges after the clk cycle of the reg_clk edge that
++  // takes it, at any phase of reg_clk. Probe decodes find the longest lead before the stop at which a
 +  // LAST_STATUS read still returns the new value, by halving. CORRECTED must return the new value
 +  // at that lead and the old one at the next, so it changes at that same edge and holds until it.
 +  task automatic test_corrected_edge();
 +    int words [2];
 +    int decode_edges [2];
-+    int ratio;
-+    int reg_phase_cycle;
 +    int latency;
 +    int raise_cycle;
 +    int edges;
@@ -682,31 +721,23 @@ index 70b2c09..30e972f 100644
 +      error("probe: codewords 0 and 2 of the limits case no longer differ in status and count");
 +      return;
 +    end
-+    ratio = int'(reg_period / clk_period);
-+    if (ratio < 2 || ratio * clk_period != reg_period) begin
-+      error($sformatf("probe: reg_clk's period %0.3f ns is not a whole number of clk periods", reg_period));
-+      return;
-+    end
-+
-+    // Measure the phase of reg_clk and the edges from a request to its acknowledge
++    // Measure the clk edges from the edge that takes a request to its acknowledge
 +    port_claim();
 +    @(posedge reg_clk);
-+    reg_phase_cycle = clk_cycle % ratio;
 +    #(reg_skew);
-+    raise_cycle = clk_cycle;
++    raise_cycle = cycle_at(reg_edge_after($realtime));
 +    reg_raise(1'b0, ADDR_LAST_STATUS, '0);
 +    reg_wait_ack(1'b1, 100, edges, value);
 +    latency = clk_cycle - raise_cycle;
 +    reg_lower();
 +    reg_wait_ack(1'b0, 100, edges, ignored);
 +    port_release();
-+    note($sformatf("probe: reg_clk edges at clk edges %0d modulo %0d, a read acknowledged %0d clk edges after its request",
-+                   reg_phase_cycle, ratio, latency));
++    note($sformatf("probe: a read acknowledged up to %0d clk edges after the reg_clk edge that takes it", latency));
 +
 +    // Measure the decode times
 +    foreach (words[i]) begin
 +      decode_edges[i] = -1;
-+      probe_decode(words[i], ADDR_LAST_STATUS, -1, ratio, reg_phase_cycle, decode_edges[i], value);
++      probe_decode(words[i], ADDR_LAST_STATUS, -1, decode_edges[i], value);
 +      note($sformatf("probe: codeword %0d stops %0d clk edges after its first beat", words[i], decode_edges[i]));
 +    end
 +
@@ -717,7 +748,7 @@ index 70b2c09..30e972f 100644
 +    next = 0;
 +    while (high - low > 1) begin
 +      middle = (low + high) / 2;
-+      probe_decode(words[next], ADDR_LAST_STATUS, middle, ratio, reg_phase_cycle, decode_edges[next], value);
++      probe_decode(words[next], ADDR_LAST_STATUS, middle, decode_edges[next], value);
 +      probe_saw_stop(ADDR_LAST_STATUS, words[next], words[1 - next], value, middle, seen);
 +      if (seen)
 +        low = middle;
@@ -729,13 +760,13 @@ index 70b2c09..30e972f 100644
 +                   low, low + 1));
 +
 +    // Read CORRECTED at both sides of that lead
-+    probe_decode(words[next], ADDR_CORRECTED, low, ratio, reg_phase_cycle, decode_edges[next], value);
++    probe_decode(words[next], ADDR_CORRECTED, low, decode_edges[next], value);
 +    probe_saw_stop(ADDR_CORRECTED, words[next], words[1 - next], value, low, seen);
 +    if (!seen)
 +      error($sformatf("CORRECTED read %0d clk edges before the stop returned %0d from before it, LAST_STATUS the new value",
 +                      low, value));
 +    next = 1 - next;
-+    probe_decode(words[next], ADDR_CORRECTED, low + 1, ratio, reg_phase_cycle, decode_edges[next], value);
++    probe_decode(words[next], ADDR_CORRECTED, low + 1, decode_edges[next], value);
 +    probe_saw_stop(ADDR_CORRECTED, words[next], words[1 - next], value, low + 1, seen);
 +    if (seen)
 +      error($sformatf("CORRECTED read %0d clk edges before the stop returned %0d from after it, LAST_STATUS the old value",
@@ -746,7 +777,7 @@ index 70b2c09..30e972f 100644
    endtask
  
    // Run: midwrite
-@@ -1680,15 +2049,17 @@ module lastovo_tb;
+@@ -1880,15 +2277,17 @@ module lastovo_tb;
        ADDR_OFFSET: return OFFSET_RESET;
        ADDR_MAX_ITER: return MAX_ITER_RESET;
        ADDR_GIVE_UP: return GIVE_UP_RESET;
@@ -766,7 +797,7 @@ index 70b2c09..30e972f 100644
      foreach (listed[i])
        reg_check(listed[i], reset_value(listed[i]), what);
    endtask
-@@ -1975,6 +2346,7 @@ module lastovo_tb;
+@@ -2175,6 +2574,7 @@ module lastovo_tb;
  
      // Register-port reset across one reg_clk edge while reg_ack is high
      note("register-port reset across one reg_clk edge while reg_ack is high");
@@ -774,7 +805,7 @@ index 70b2c09..30e972f 100644
      @(posedge reg_clk);
      #(reg_skew);
      reg_raise(1'b1, ADDR_MAX_ITER, 32'h2A);
-@@ -1992,6 +2364,7 @@ module lastovo_tb;
+@@ -2192,6 +2592,7 @@ module lastovo_tb;
      port_reset_one_edge("read held through a one-edge register-port reset", value);
      if (value !== shadow_max_iter)
        error($sformatf("read held through a one-edge register-port reset returned %h, expected %h", value, shadow_max_iter));
@@ -782,7 +813,7 @@ index 70b2c09..30e972f 100644
      apply_cfg(0);
  
      // Sweep the reset over the boundary of columns 4 and 5, then over the fill of a codeword cut short there
-@@ -2006,12 +2379,14 @@ module lastovo_tb;
+@@ -2206,12 +2607,14 @@ module lastovo_tb;
    // Measure the reg_clk edges from a request to the first edge that sees reg_ack
    task automatic measure_ack(input bit we, input logic [7:0] addr, input logic [31:0] wdata, output int edges);
      logic [31:0] ignored;
@@ -797,7 +828,7 @@ index 70b2c09..30e972f 100644
      if (we)
        shadow_write(addr, wdata);
    endtask
-@@ -2070,6 +2445,7 @@ module lastovo_tb;
+@@ -2270,6 +2673,7 @@ module lastovo_tb;
        send_word(0, 0);
        begin
          wait (load_state == 1);
@@ -805,7 +836,7 @@ index 70b2c09..30e972f 100644
  
          // Port reset before the core sees the request
          note("register-port reset before the core sees the request");
-@@ -2157,6 +2533,7 @@ module lastovo_tb;
+@@ -2357,6 +2761,7 @@ module lastovo_tb;
          expect_one_ack("write repeated after the port reset", value);
          shadow_write(ADDR_LLR_TABLE, 32'h0123ABCD);
          reg_check(ADDR_LLR_TABLE, shadow_llr_table, "write repeated after the port reset");
@@ -813,15 +844,15 @@ index 70b2c09..30e972f 100644
        end
      join
      wait_words(1, word_limit(0));
-@@ -2165,6 +2542,7 @@ module lastovo_tb;
-     // Register-port reset at eight phases while reg_ack is high, then 300 ps before the edge that sees it
+@@ -2365,6 +2770,7 @@ module lastovo_tb;
+     // Register-port reset at eight phases while reg_ack is high, then 0.075 of a period before the edge that sees it
      // Every fall comes before the first edge that sees reg_ack, so that edge is edge A and the
      // requester must see the acknowledge there.
 +    port_claim();
      for (int step = 0; step < 9; step++) begin
        real fall_delay;
        real rise_phase;
-@@ -2290,6 +2668,7 @@ module lastovo_tb;
+@@ -2490,6 +2896,7 @@ module lastovo_tb;
      expect_one_ack("both resets, request held", value);
      shadow_write(ADDR_GIVE_UP, 32'h99);
      check_config_registers("both resets, request held");
@@ -829,7 +860,7 @@ index 70b2c09..30e972f 100644
  
      // Decode after the resets
      apply_cfg(1);
-@@ -2306,6 +2685,7 @@ module lastovo_tb;
+@@ -2506,6 +2913,7 @@ module lastovo_tb;
  
      // Offer every port at the release of both power-on resets
      note("accesses in the first cycle after the power-on resets");
@@ -837,7 +868,7 @@ index 70b2c09..30e972f 100644
      present_first_beat(0);
      fork
        begin
-@@ -2322,11 +2702,13 @@ module lastovo_tb;
+@@ -2522,6 +2930,7 @@ module lastovo_tb;
            error($sformatf("ID read in the first reg_clk cycle returned %h", value));
        end
      join
@@ -845,13 +876,15 @@ index 70b2c09..30e972f 100644
      wait_words(1, word_limit(0));
      check_last_status(0);
  
-     // Core reset alone, with a beat and a request at its release
+@@ -2529,6 +2938,7 @@ module lastovo_tb;
+     // The reset is held until the front end has seen the core side leave readiness, so that the
+     // request waits in the front end for the core side to become ready again.
      note("accesses in the first cycle after a core reset");
 +    port_claim();
      core_reset_assert();
      clk_edges(4);
-     present_first_beat(1);
-@@ -2345,10 +2727,12 @@ module lastovo_tb;
+     reg_edges(3);
+@@ -2549,10 +2959,12 @@ module lastovo_tb;
            error($sformatf("MAX_ITER read at the core reset release returned %h", value));
        end
      join
@@ -864,7 +897,7 @@ index 70b2c09..30e972f 100644
      core_reset_assert();
      clk_edges(4);
      @(posedge clk);
-@@ -2359,6 +2743,7 @@ module lastovo_tb;
+@@ -2563,6 +2975,7 @@ module lastovo_tb;
      shadow_write(ADDR_MAX_ITER, 32'h5A);
      check_config_registers("write in the first cycle after a core reset");
      reg_write(ADDR_MAX_ITER, MAX_ITER_RESET);
@@ -872,7 +905,7 @@ index 70b2c09..30e972f 100644
  
      // Register-port reset alone while a codeword streams
      note("accesses in the first cycle after a register-port reset");
-@@ -2366,6 +2751,7 @@ module lastovo_tb;
+@@ -2570,6 +2983,7 @@ module lastovo_tb;
        send_word(0, 0);
        begin
          wait (load_state == 1 && in_beat >= 50);
@@ -880,7 +913,7 @@ index 70b2c09..30e972f 100644
          reg_rst_n = 1'b0;
          reg_edges(3);
          @(posedge reg_clk);
-@@ -2382,6 +2768,7 @@ module lastovo_tb;
+@@ -2586,6 +3000,7 @@ module lastovo_tb;
          reg_rst_n = 1'b1;
          reg_raise(1'b1, ADDR_GIVE_UP, 32'h4);
          expect_one_ack("write in the first cycle after a port reset", value);
@@ -888,7 +921,7 @@ index 70b2c09..30e972f 100644
        end
      join
      wait_words(words_done + 1, word_limit(0));
-@@ -2390,6 +2777,7 @@ module lastovo_tb;
+@@ -2594,6 +3009,7 @@ module lastovo_tb;
  
      // Both resets released together
      note("accesses in the first cycle after both resets");
@@ -896,7 +929,7 @@ index 70b2c09..30e972f 100644
      core_reset_assert();
      reg_rst_n = 1'b0;
      clk_edges(6);
-@@ -2407,6 +2795,7 @@ module lastovo_tb;
+@@ -2612,6 +3028,7 @@ module lastovo_tb;
            error($sformatf("OFFSET read at the release of both resets returned %h", value));
        end
      join
@@ -904,7 +937,7 @@ index 70b2c09..30e972f 100644
      wait_words(words_done + 1, word_limit(1));
      check_last_status(1);
      check_counters("after first_cycle");
-@@ -2535,6 +2924,7 @@ module lastovo_tb;
+@@ -2740,6 +3157,7 @@ module lastovo_tb;
      logic [31:0] value;
      power_on(1'b1);
      reg_check(ADDR_ID, ID_VALUE, "first access");
@@ -912,7 +945,7 @@ index 70b2c09..30e972f 100644
  
      // Measure the clk cycles from the request to the fall of reg_ack for each hold
      for (int hold = 1; hold <= 4; hold++) begin
-@@ -2632,6 +3022,7 @@ module lastovo_tb;
+@@ -2840,6 +3258,7 @@ module lastovo_tb;
        note($sformatf("reg_req held %0d cycles: %0d resets, write undone %0d, taken after the reset %0d, lost %0d",
                       hold, undone + taken + lost, undone, taken, lost));
      end
@@ -920,7 +953,7 @@ index 70b2c09..30e972f 100644
    endtask
  
    // Watchdog
-@@ -2684,6 +3075,14 @@ module lastovo_tb;
+@@ -2903,6 +3322,14 @@ module lastovo_tb;
      expect_codewords = 0;
      expect_failures = 0;
      expect_iterations = 0;
@@ -935,17 +968,17 @@ index 70b2c09..30e972f 100644
      rst_n = 1'b0;
      reg_rst_n = 1'b0;
      reg_req = 1'b0;
-@@ -2703,6 +3102,9 @@ module lastovo_tb;
+@@ -2922,6 +3349,9 @@ module lastovo_tb;
      random_state = 32'h9E3779B9 ^ seed;
      if (random_state == 0)
        random_state = 1;
 +    reader_random_state = 32'h2545F491 ^ seed;
 +    if (reader_random_state == 0)
 +      reader_random_state = 1;
-     clk_skew = clk_period * 0.2;
-     reg_period = 4.0;
-     reg_phase = 1.63 * clk_period;
-@@ -2731,8 +3133,10 @@ module lastovo_tb;
+     pick_clocks();
+     clk_skew = even_ps(clk_period * 0.2);
+     reg_skew = even_ps(reg_period * 0.075);
+@@ -2951,8 +3381,10 @@ module lastovo_tb;
        default: error($sformatf("unknown run %s", test_name));
      endcase
  
@@ -954,6 +987,6 @@ index 70b2c09..30e972f 100644
      clk_edges(50);
 +    wait (corrected_pending == 0);
 +    $display("reader checked CORRECTED in %0d reads", corrected_checked);
+     report_crossing();
      if (fault_count[FAULT_OFF_EDGE] > 4)
        error($sformatf("%0d output changes off a rising clock edge in all", fault_count[FAULT_OFF_EDGE]));
-     if (fault_count[FAULT_HANDSHAKE] > 4)

@@ -48,14 +48,18 @@ def bench_files(design):
     return [path for path in models if path not in own] + own
 
 
-def runs_of(design, lanes):
-    period = design["clocks"][0]["period_ns"]
+def runs_of(design, lanes, periods):
+    named = bool(periods)
+    periods = periods or [design["clocks"][0]["period_ns"]]
     runs = []
-    for entry in design["bench"]["plusargs"]:
-        words = shlex.split(entry)
-        name = ",".join(word[1:] for word in words)
-        extra = ["+lanes=8"] if lanes == 8 else []
-        runs.append((name, words + extra + [f"+period_ns={period:g}"]))
+    for period in periods:
+        for entry in design["bench"]["plusargs"]:
+            words = shlex.split(entry)
+            name = ",".join(word[1:] for word in words)
+            if named:
+                name += f",period_ns={period:g}"
+            extra = ["+lanes=8"] if lanes == 8 else []
+            runs.append((name, words + extra + [f"+period_ns={period:g}"]))
     return runs
 
 
@@ -132,11 +136,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1, help="the four-state simulator's seed")
     parser.add_argument("--minutes", type=float, default=20)
+    parser.add_argument("--period", type=float, action="append", default=[],
+                        help="clk period in ns, in place of the design description's; may be repeated")
+    parser.add_argument("--folder", help="build folder under build/tb, in place of SIMULATOR-LANES")
     options = parser.parse_args()
 
     design = read_design()
     kind = "four-state" if options.four_state else "verilator"
-    folder = BUILD / f"{kind}-{options.lanes}"
+    folder = BUILD / (options.folder or f"{kind}-{options.lanes}")
     folder.mkdir(parents=True, exist_ok=True)
 
     # Build
@@ -148,7 +155,7 @@ def main():
         command = build_verilator(design, options.lanes, folder, options.jobs)
 
     # Pick the runs
-    runs = runs_of(design, options.lanes)
+    runs = runs_of(design, options.lanes, options.period)
     if options.only:
         runs = [(name, words) for name, words in runs
                 if name in options.only or any(f"+test={wanted}" in words for wanted in options.only)]

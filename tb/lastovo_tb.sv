@@ -102,6 +102,9 @@ module lastovo_tb;
   real reg_period;
   real reg_phase;
   real reg_skew;
+  int clk_half_ps;
+  int reg_half_ps;
+  int reg_start_ps;
   bit setup_done = 1'b0;
 
   // Error count
@@ -140,8 +143,9 @@ module lastovo_tb;
   bit quiet_words;
 
   // Core reset sequence seen at the ports
-  // A fall or rise within RESET_CLOSE_NS before a clock edge may be sampled at that edge or at the
-  // next one, so the checks then count from the later edge.
+  // A level that changes within RESET_CLOSE_NS before a clock edge may be sampled by a synchronizer
+  // at that edge or at the next one, so the checks then allow both. The window stands for the
+  // flops' setup and hold with some skew, which do not scale with the clock periods.
   localparam real RESET_CLOSE_NS = 0.05;
   bit core_sequence;
   bit core_power_on;
@@ -150,6 +154,7 @@ module lastovo_tb;
   int core_fall_edges;
   int core_rise_edges;
   int abandon_count;
+  bit abandon_due;
   real rst_fall_time = -1.0e9;
   real rst_rise_time = -1.0e9;
 
@@ -226,6 +231,38 @@ module lastovo_tb;
   real reg_rst_fall_time = -1.0e9;
   real reg_rst_rise_time = -1.0e9;
 
+  // Register-port crossing
+  // The core side performs a request from clk edge B + 35 of a core reset on, and the front end
+  // takes one from reg_clk edge B + 7 of a register-port reset on.
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam int READY_RELEASE_EDGES = 34;
+  localparam int FRONT_RELEASE_EDGES = 7;
+  localparam int PHASE_BINS = 20;
+  bit ready_armed;
+  bit release_armed;
+  int ready_edges_min;
+  int ready_edges_max;
+  int release_edges_min;
+  int release_edges_max;
+  bit access_open;
+  bit access_steady;
+  bit access_phase_due;
+  int access_edges;
+  int reg_edge_count;
+  int phase_seen [int];
+  int phase_bins [PHASE_BINS];
+  int requests_taken;
+  int steady_accesses;
+  int steady_min;
+  int steady_max;
+  int ack_edges_min;
+  int ack_edges_max;
+  int core_release_edges;
+  int ready_reg_edges = -1;
+  int release_reg_edges = -1;
+  int ready_wait_edges = -1;
+  int release_wait_edges = -1;
+
   // Expected counters
   longint expect_codewords;
   longint expect_failures;
@@ -287,30 +324,77 @@ module lastovo_tb;
   endfunction
 
   // Clock generators
+  // clk edges fall on even picoseconds and reg_clk edges on odd ones, so that no two edges share a
+  // time step and the simulators order them alike.
   initial begin
     clk = 1'b0;
     wait (setup_done);
     forever begin
-      #(clk_period / 2.0);
+      #(clk_half_ps / 1000.0);
       if (!clk)
         clk_rise_time = $realtime;
       clk = ~clk;
     end
   end
 
-  // Start reg_clk at a phase that no clk edge shares, since the clocks are asynchronous.
   initial begin
     reg_clk = 1'b0;
     wait (setup_done);
-    #(reg_phase);
+    #(reg_start_ps / 1000.0);
     forever begin
       reg_rise_time = $realtime;
       reg_clk = 1'b1;
-      #(reg_period / 2.0);
+      #(reg_half_ps / 1000.0);
       reg_clk = 1'b0;
-      #(reg_period / 2.0);
+      #(reg_half_ps / 1000.0);
     end
   end
+
+  // Round a delay to an even number of picoseconds
+  // Inputs then change on the parity of the clock edge that they follow, never at an edge of the
+  // other clock.
+  function automatic real even_ps(input real delay);
+    return 2.0 * $rtoi(delay * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Pick reg_clk's period and start from the seed and the run
+  // The period stays within 1% of REG_PERIOD_NS and is no whole number of clk periods, so that its
+  // edges walk through every phase of clk in steps of a few picoseconds.
+  function automatic void pick_clocks();
+    logic [31:0] state;
+    int permille;
+    int clk_ps;
+    int common;
+    clk_half_ps = 2 * int'(clk_period * 250.0);
+    clk_ps = 2 * clk_half_ps;
+    clk_period = clk_ps / 1000.0;
+    state = 32'h6A09E667 ^ (seed * 32'h9E3779B9);
+    foreach (test_name[i])
+      state = (state ^ test_name[i]) * 32'h01000193;
+    for (int round = 0; round < 4; round++)
+      state = state ^ (state << 13) ^ (state >> 17) ^ (state << 5);
+    permille = 2 + state[2:0] % 7;
+    if (state[3])
+      permille = -permille;
+    reg_half_ps = int'(REG_PERIOD_NS * 500.0 * (1.0 + permille / 1000.0));
+    forever begin
+      int a;
+      int b;
+      a = 2 * reg_half_ps;
+      b = clk_ps;
+      while (b != 0) begin
+        common = a % b;
+        a = b;
+        b = common;
+      end
+      if (clk_ps / a >= 50)
+        break;
+      reg_half_ps++;
+    end
+    reg_period = reg_half_ps / 500.0;
+    reg_start_ps = clk_half_ps + 1 + 2 * int'(state[31:8] % clk_half_ps);
+    reg_phase = (reg_start_ps - clk_half_ps) / 1000.0;
+  endfunction
 
   // Stream and status monitor
   always @(posedge clk) begin : monitor
@@ -321,6 +405,11 @@ module lastovo_tb;
     int load_before;
     bit payload_before;
     clk_cycle++;
+
+    // Mark the reg_clk edges seen by clk edge B + 34 of a core reset
+    core_release_edges = rst_n === 1'b1 ? core_release_edges + 1 : 0;
+    if (core_release_edges == READY_RELEASE_EDGES + 1)
+      ready_reg_edges = reg_edge_count;
     gate_check_edge();
     gate_expect = GATE_EITHER;
     if (monitor_on) begin
@@ -345,6 +434,7 @@ module lastovo_tb;
       end
       after_a = core_fall_edges - int'(core_fall_late);
       after_b = core_rise_edges - int'(core_rise_late);
+      abandon_due = core_sequence && after_a < 2;
       gate_expect_edge(after_a, after_b);
       load_before = load_state;
       payload_before = payload_seen;
@@ -365,12 +455,13 @@ module lastovo_tb;
         end
 
         // Check the handshakes from just after edge A + 1 to just after edge B + 2
-        // A transfer made all the same is followed, so that later checks still hold.
+        // After a late rise edge B is the earlier of the two edges that may sample it. A transfer
+        // made all the same is followed, so that later checks still hold.
         if (after_a >= 3) begin
-          if (in_ready !== 1'b0)
+          if (in_ready !== 1'b0 && core_rise_edges <= 4)
             repeated_fault(FAULT_HANDSHAKE, $sformatf("in_ready is %b at %s of a core reset, expected 0 from just after A + 1 to just after B + 2",
                                                       in_ready, reset_edge_name(after_a, after_b)));
-          if (out_valid !== 1'b0)
+          if (out_valid !== 1'b0 && core_rise_edges <= 4)
             repeated_fault(FAULT_HANDSHAKE, $sformatf("out_valid is %b at %s of a core reset, expected 0 from just after A + 1",
                                                       out_valid, reset_edge_name(after_a, after_b)));
           if (in_ready === 1'b1 || out_valid === 1'b1)
@@ -628,6 +719,27 @@ module lastovo_tb;
     bit low;
     int after_a;
     int after_b;
+    int phase_ps;
+    reg_edge_count++;
+
+    // Record the phase of clk at the edge that takes a request
+    if (access_phase_due) begin
+      phase_ps = int'(($realtime - clk_rise_time) * 1000.0);
+      phase_seen[phase_ps] = 1;
+      phase_bins[phase_ps * PHASE_BINS / (2 * clk_half_ps)]++;
+      requests_taken++;
+      access_phase_due = 1'b0;
+    end
+
+    // Count the edges from a request to the first that sees its acknowledge
+    if (access_open) begin
+      access_edges++;
+      if (reg_ack === 1'b1) begin
+        access_open = 1'b0;
+        check_latency();
+      end
+    end
+
     if (monitor_on) begin
       low = reg_rst_n !== 1'b1;
 
@@ -669,7 +781,8 @@ module lastovo_tb;
 
       if (port_sequence && after_a >= 3) begin
         // Check the handshake from just after edge A + 1 to just after edge B + 2
-        if (reg_ack !== 1'b0 || reg_rdata !== '0)
+        // After a late rise edge B is the earlier of the two edges that may sample it.
+        if (port_rise_edges <= 4 && (reg_ack !== 1'b0 || reg_rdata !== '0))
           repeated_fault(FAULT_HANDSHAKE, $sformatf("reg_ack %b, reg_rdata %h at %s of a register-port reset, expected 0 from just after A + 1 to just after B + 2",
                                                     reg_ack, reg_rdata, reset_edge_name(after_a, after_b)));
         ack_prev = 1'b0;
@@ -1129,6 +1242,90 @@ module lastovo_tb;
     reg_req = 1'b1;
     ack_expected = 1'b1;
     raise_time = $realtime;
+    access_open = 1'b1;
+    access_edges = 0;
+    access_steady = port_steady();
+    access_phase_due = access_steady;
+    if (release_armed)
+      release_reg_edges = reg_edge_count;
+  endtask
+
+  // Tell whether both sides of the register port are out of reset and settled
+  function automatic bit port_steady();
+    return rst_n === 1'b1 && reg_rst_n === 1'b1 && !core_sequence && !port_sequence
+           && $realtime - rst_rise_time > (READY_RELEASE_EDGES + 2) * clk_period + 3 * reg_period
+           && $realtime - reg_rst_rise_time > (FRONT_RELEASE_EDGES + 2) * reg_period;
+  endfunction
+
+  // Ranges of the register-port crossing at the bench's periods, for any phase
+  // A request taken at reg_clk edge R is performed at the third clk edge after R, or the fourth when
+  // R meets the window, and its completion rises just after it. The requester sees reg_ack five
+  // reg_clk edges after the edge that first samples the completion.
+  function automatic void set_ranges();
+    real window;
+    window = RESET_CLOSE_NS;
+    ack_edges_min = 6 + int'($floor(2.0 * clk_period / reg_period));
+    ack_edges_max = 6 + int'($floor((3.0 * clk_period + 2.0 * window) / reg_period));
+
+    // Core readiness rises just after clk edge B + 34, and the front end samples it at the first
+    // reg_clk edge after that or at the second. It takes a waiting request two edges later.
+    ready_edges_min = 8;
+    ready_edges_max = 9;
+
+    // Both resets released together with the request
+    // The front end takes it from edge B + 7, at the earliest the eighth reg_clk edge after the
+    // release. Clk edge B + 34 comes 34 to 35 clk periods after the release, plus the window.
+    release_edges_min = 1 + FRONT_RELEASE_EDGES + 5;
+    release_edges_min = max_int(release_edges_min,
+                                int'($floor(READY_RELEASE_EDGES * clk_period / reg_period)) + 8);
+    release_edges_max = max_int(2 + FRONT_RELEASE_EDGES + 5,
+                                int'($floor(((READY_RELEASE_EDGES + 1) * clk_period + window) / reg_period)) + 10);
+  endfunction
+
+  function automatic int max_int(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  // Check an acknowledge against the ranges of the crossing
+  task automatic check_latency();
+    if (access_steady && rst_fall_time < raise_time && reg_rst_fall_time < raise_time) begin
+      steady_accesses++;
+      if (steady_accesses == 1 || access_edges < steady_min)
+        steady_min = access_edges;
+      if (steady_accesses == 1 || access_edges > steady_max)
+        steady_max = access_edges;
+      if (access_edges < ack_edges_min || access_edges > ack_edges_max)
+        error($sformatf("reg_ack seen at reg_clk edge %0d after the request (address %h), expected %0d to %0d",
+                        access_edges, reg_addr, ack_edges_min, ack_edges_max));
+    end
+    if (ready_armed) begin
+      ready_armed = 1'b0;
+      ready_wait_edges = reg_edge_count - ready_reg_edges;
+      note($sformatf("request waiting on a core reset acknowledged at reg_clk edge %0d after clk edge B + %0d, expected %0d to %0d",
+                     ready_wait_edges, READY_RELEASE_EDGES, ready_edges_min, ready_edges_max));
+      if (ready_wait_edges < ready_edges_min || ready_wait_edges > ready_edges_max)
+        error($sformatf("request waiting on a core reset acknowledged at reg_clk edge %0d after clk edge B + %0d, expected %0d to %0d",
+                        ready_wait_edges, READY_RELEASE_EDGES, ready_edges_min, ready_edges_max));
+    end
+    if (release_armed) begin
+      release_armed = 1'b0;
+      release_wait_edges = reg_edge_count - release_reg_edges;
+      note($sformatf("request raised at the release of both resets acknowledged at reg_clk edge %0d after it, expected %0d to %0d",
+                     release_wait_edges, release_edges_min, release_edges_max));
+      if (release_wait_edges < release_edges_min || release_wait_edges > release_edges_max)
+        error($sformatf("request raised at the release of both resets acknowledged at reg_clk edge %0d after it, expected %0d to %0d",
+                        release_wait_edges, release_edges_min, release_edges_max));
+    end
+  endtask
+
+  // Report the crossing's phases and latencies
+  task automatic report_crossing();
+    int filled;
+    filled = 0;
+    foreach (phase_bins[i])
+      filled += phase_bins[i] > 0;
+    $display("register port: %0d steady requests taken at %0d phases of clk (%0d of %0d bins), acknowledged at reg_clk edge %0d to %0d after the request, expected %0d to %0d",
+             requests_taken, phase_seen.num(), filled, PHASE_BINS, steady_min, steady_max, ack_edges_min, ack_edges_max);
   endtask
 
   // Lower the request and move the other request inputs, which may change once reg_ack is high
@@ -1279,7 +1476,10 @@ module lastovo_tb;
   // that edge or earlier counts as taken.
   task automatic send_beats(input int word, input int first, input int last, input bit with_last, input int gap_pct);
     int epoch;
-    epoch = abandon_count;
+
+    // A sender that starts after the release keeps its codeword when edge A + 1 of that reset is
+    // still to come, as it is after a late fall.
+    epoch = abandon_count + int'(abandon_due && rst_n === 1'b1);
     sender_word = word;
     sender_taken = 0;
     for (int beat = first; beat <= last; beat++) begin
@@ -1291,7 +1491,7 @@ module lastovo_tb;
         if (chance(3))
           repeat (random_below(60)) @(posedge clk);
         clk_edges(1);
-        if (abandon_count != epoch) begin
+        if (abandon_count > epoch) begin
           in_valid = 1'b0;
           in_last = 1'b0;
           return;
@@ -1307,7 +1507,7 @@ module lastovo_tb;
         @(posedge clk);
         if (in_ready === 1'b1)
           break;
-        if (abandon_count != epoch) begin
+        if (abandon_count > epoch) begin
           #(clk_skew);
           in_valid = 1'b0;
           in_last = 1'b0;
@@ -1383,7 +1583,7 @@ module lastovo_tb;
   // Release the core reset at a fraction of the clk period after the next edge
   task automatic core_reset_release_at(input real phase);
     @(posedge clk);
-    #(clk_period * phase);
+    #(even_ps(clk_period * phase));
     rst_n = 1'b1;
   endtask
 
@@ -1652,14 +1852,14 @@ module lastovo_tb;
     check_counters("after frame, back to back");
   endtask
 
-  // Assert the core reset 300 ps before an edge at which a transfer is offered
+  // Assert the core reset 0.3 of a period before an edge at which a transfer is offered
   // That edge is edge A, and the transfer must still be made at it.
   task automatic reset_on_transfer(input bit output_side);
     string side;
     side = output_side ? "a payload beat" : "an input beat";
     forever begin
       @(posedge clk);
-      #(clk_period - 0.3);
+      #(even_ps(clk_period * 0.7));
       if (output_side ? (out_valid === 1'b1 && out_ready === 1'b1) : (in_valid === 1'b1 && in_ready === 1'b1))
         break;
     end
@@ -1668,7 +1868,7 @@ module lastovo_tb;
     // Check the transfer at edge A
     @(posedge clk);
     if (output_side ? (out_valid !== 1'b1 || out_ready !== 1'b1) : (in_valid !== 1'b1 || in_ready !== 1'b1))
-      error($sformatf("rst_n fell 300 ps before edge A while %s was offered, and it is not taken at edge A", side));
+      error($sformatf("rst_n fell 0.3 of a period before edge A while %s was offered, and it is not taken at edge A", side));
     #(clk_skew);
   endtask
 
@@ -1715,7 +1915,7 @@ module lastovo_tb;
     int mode;
     forever begin
       @(posedge clk);
-      #(clk_period * 0.3);
+      #(even_ps(clk_period * 0.3));
       if (output_side ? out_valid === 1'b1 : (in_valid === 1'b1 && in_ready === 1'b1))
         break;
     end
@@ -1732,13 +1932,13 @@ module lastovo_tb;
       error("out_valid fell at edge A of a core reset, while its payload beat was stalled");
     if (!output_side && (in_valid !== 1'b1 || in_ready !== 1'b1))
       error("rst_n fell 0.3 of a period after the edge before edge A while an input beat was offered, and it is not taken at edge A");
-    #(clk_period * 0.3);
+    #(even_ps(clk_period * 0.3));
     rst_n = 1'b1;
 
     // End the stall after edge A + 2
     if (output_side) begin
       repeat (2) @(posedge clk);
-      #(clk_period * 0.3);
+      #(even_ps(clk_period * 0.3));
       out_ready = 1'b1;
       sink_mode = mode;
     end
@@ -1780,7 +1980,7 @@ module lastovo_tb;
         begin
           wait (load_state != 0 && in_beat > mark);
           repeat (offset - 1) @(posedge clk);
-          #(clk_period * 0.3);
+          #(even_ps(clk_period * 0.3));
           core_reset_assert();
           repeat (held - 1) @(posedge clk);
           core_reset_release_at(rise_phase);
@@ -1828,7 +2028,7 @@ module lastovo_tb;
       reg_write(writable[i], changed[i]);
     end
 
-    // Reset during load, 300 ps before an edge that takes a beat
+    // Reset during load, 0.3 of a period before an edge that takes a beat
     note("core reset during load");
     fork
       send_word(0, 0);
@@ -1871,7 +2071,7 @@ module lastovo_tb;
     wait_words(words_done + 1, word_limit(0));
     check_last_status(0);
 
-    // Reset during unload, 300 ps before an edge that takes a payload beat
+    // Reset during unload, 0.3 of a period before an edge that takes a payload beat
     note("core reset during unload");
     send_word(1, 0);
     wait (load_state == 2 && out_beat >= 100);
@@ -1908,7 +2108,7 @@ module lastovo_tb;
           else
             wait (load_state == 1 && in_beat >= 30 + 45 * step);
           @(posedge clk);
-          #(clk_period * fall_phase);
+          #(even_ps(clk_period * fall_phase));
           core_reset_assert();
           repeat (held - 1) @(posedge clk);
           core_reset_release_at(rise_phase);
@@ -1933,7 +2133,7 @@ module lastovo_tb;
         begin
           wait (load_state == 1);
           clk_edges(delay);
-          #(clk_period * random_below(100) / 100.0);
+          #(even_ps(clk_period * random_below(100) / 100.0));
           core_reset_assert();
         end
       join
@@ -2076,9 +2276,9 @@ module lastovo_tb;
         @(posedge reg_clk);
         #(reg_skew);
         reg_raise(1'b1, ADDR_MAX_ITER, 32'h31);
-        #(0.1);
+        #(even_ps(reg_period * 0.025));
         reg_rst_n = 1'b0;
-        #(0.1);
+        #(even_ps(reg_period * 0.025));
         reg_lower();
         expect_no_ack("port reset before the core");
         port_reset_release();
@@ -2121,9 +2321,9 @@ module lastovo_tb;
         reg_raise(1'b1, ADDR_OFFSET, 32'h3);
         reg_wait_ack(1'b1, 100, second, value);
         reg_lower();
-        #(1.0);
+        #(even_ps(reg_period * 0.25));
         if (reg_ack !== 1'b1)
-          error("reg_ack fell within 1 ns of reg_req, the falling phase was not reached");
+          error("reg_ack fell within a quarter reg_clk period of reg_req, the falling phase was not reached");
         reg_rst_n = 1'b0;
         reg_edges(2);
         port_reset_release();
@@ -2162,15 +2362,15 @@ module lastovo_tb;
     wait_words(1, word_limit(0));
     check_last_status(0);
 
-    // Register-port reset at eight phases while reg_ack is high, then 300 ps before the edge that sees it
+    // Register-port reset at eight phases while reg_ack is high, then 0.075 of a period before the edge that sees it
     // Every fall comes before the first edge that sees reg_ack, so that edge is edge A and the
     // requester must see the acknowledge there.
     for (int step = 0; step < 9; step++) begin
       real fall_delay;
       real rise_phase;
       logic [31:0] written;
-      fall_delay = step < 8 ? 0.05 + 0.5 * step : reg_period - 0.3;
-      rise_phase = 0.05 + 0.5 * ((3 * step + 5) % 8);
+      fall_delay = reg_period * (step < 8 ? 0.0125 + 0.125 * step : 0.925);
+      rise_phase = reg_period * (0.0125 + 0.125 * ((3 * step + 5) % 8));
       written = 32'h40 + step;
       note($sformatf("register-port reset %0.2f ns after reg_ack rose, released %0.2f ns after an edge", fall_delay, rise_phase));
       acks_before = acks_seen;
@@ -2178,7 +2378,7 @@ module lastovo_tb;
       #(reg_skew);
       reg_raise(1'b1, ADDR_MAX_ITER, written);
       @(posedge reg_ack);
-      #(fall_delay);
+      #(even_ps(fall_delay));
       reg_rst_n = 1'b0;
 
       // Check the acknowledge at edge A
@@ -2189,7 +2389,7 @@ module lastovo_tb;
       reg_lower();
       reg_edges(2);
       @(posedge reg_clk);
-      #(rise_phase);
+      #(even_ps(rise_phase));
       reg_rst_n = 1'b1;
       expect_no_ack("register-port reset with reg_ack high");
       if (acks_seen != acks_before + 1)
@@ -2235,7 +2435,7 @@ module lastovo_tb;
     @(posedge reg_clk);
     #(reg_skew);
     reg_raise(1'b0, ADDR_GIVE_UP, '0);
-    #(1.0);
+    #(even_ps(reg_period * 0.25));
     core_reset_assert();
     clk_edges(5);
     core_reset_release();
@@ -2326,15 +2526,19 @@ module lastovo_tb;
     check_last_status(0);
 
     // Core reset alone, with a beat and a request at its release
+    // The reset is held until the front end has seen the core side leave readiness, so that the
+    // request waits in the front end for the core side to become ready again.
     note("accesses in the first cycle after a core reset");
     core_reset_assert();
     clk_edges(4);
+    reg_edges(3);
     present_first_beat(1);
     fork
       begin
         @(posedge clk);
-        #(clk_period * 0.45);
+        #(even_ps(clk_period * 0.45));
         rst_n = 1'b1;
+        ready_armed = 1'b1;
         reg_raise(1'b0, ADDR_MAX_ITER, '0);
         send_word(1, 0);
       end
@@ -2352,7 +2556,7 @@ module lastovo_tb;
     core_reset_assert();
     clk_edges(4);
     @(posedge clk);
-    #(clk_period * 0.45);
+    #(even_ps(clk_period * 0.45));
     rst_n = 1'b1;
     reg_raise(1'b1, ADDR_MAX_ITER, 32'h5A);
     expect_one_ack("write raised with the core reset release", value);
@@ -2398,6 +2602,7 @@ module lastovo_tb;
     #(reg_skew);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    release_armed = 1'b1;
     reg_raise(1'b0, ADDR_OFFSET, '0);
     fork
       send_word(1, 0);
@@ -2456,13 +2661,13 @@ module lastovo_tb;
         send_word(word, 0);
         begin
           wait (load_state == 1 && in_beat >= 200);
-          #(clk_period * 0.5);
+          #(even_ps(clk_period * 0.5));
           core_reset_assert();
         end
       join
     end else begin
       send_beats(word, 0, 199, 1'b0, 0);
-      #(clk_period * 0.5);
+      #(even_ps(clk_period * 0.5));
       core_reset_assert();
       clk_edges(2);
     end
@@ -2592,8 +2797,11 @@ module lastovo_tb;
             end
             begin
               // Core reset pulse
+              // Fall at that phase of the last clk period, or of the next one once it has passed
               repeat (start) @(posedge clk);
-              #(clk_rise_time + clk_period * fall_phase - $realtime);
+              if (clk_rise_time + even_ps(clk_period * fall_phase) <= $realtime)
+                @(posedge clk);
+              #(clk_rise_time + even_ps(clk_period * fall_phase) - $realtime);
               core_reset_assert();
               fall_time = $realtime;
               repeat (width - 1) @(posedge clk);
@@ -2669,6 +2877,16 @@ module lastovo_tb;
     ack_expected = 1'b0;
     acks_seen = 0;
     ack_rises = 0;
+    access_open = 1'b0;
+    access_phase_due = 1'b0;
+    ready_armed = 1'b0;
+    release_armed = 1'b0;
+    reg_edge_count = 0;
+    requests_taken = 0;
+    steady_accesses = 0;
+    steady_min = 0;
+    steady_max = 0;
+    foreach (phase_bins[i]) phase_bins[i] = 0;
     monitor_on = 1'b0;
     core_sequence = 1'b0;
     port_sequence = 1'b0;
@@ -2679,6 +2897,7 @@ module lastovo_tb;
     gate_overlap = 1'b0;
     gate_count_checked = 1'b0;
     abandon_count = 0;
+    abandon_due = 1'b0;
     clk_cycle = 0;
     foreach (fault_count[i]) fault_count[i] = 0;
     expect_codewords = 0;
@@ -2703,12 +2922,13 @@ module lastovo_tb;
     random_state = 32'h9E3779B9 ^ seed;
     if (random_state == 0)
       random_state = 1;
-    clk_skew = clk_period * 0.2;
-    reg_period = 4.0;
-    reg_phase = 1.63 * clk_period;
-    reg_skew = 0.3;
+    pick_clocks();
+    clk_skew = even_ps(clk_period * 0.2);
+    reg_skew = even_ps(reg_period * 0.075);
+    set_ranges();
     setup_done = 1'b1;
-    $display("run %s, seed %0d, %0d lanes, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, lanes, clk_period, reg_period);
+    $display("run %s, seed %0d, %0d lanes, clk %0.3f ns, reg_clk %0.3f ns starting %0.3f ns after a clk edge",
+             test_name, seed, lanes, clk_period, reg_period, reg_phase);
 
     case (test_name)
       "smoke": test_smoke();
@@ -2733,6 +2953,7 @@ module lastovo_tb;
 
     // Let late events show
     clk_edges(50);
+    report_crossing();
     if (fault_count[FAULT_OFF_EDGE] > 4)
       error($sformatf("%0d output changes off a rising clock edge in all", fault_count[FAULT_OFF_EDGE]));
     if (fault_count[FAULT_HANDSHAKE] > 4)
