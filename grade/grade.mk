@@ -17,7 +17,7 @@ GRADE_FLOW_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW) NETLIST=
 
 .PHONY: grade-design grade-synth grade-equiv grade-floorplan grade-place grade-cts grade-groute grade-final \
   grade-report grade-views grade-early grade-check grade-check-final grade-own-checks grade-signoff grade-release \
-  grade-ci grade-all
+  grade-ci grade-function-signoff grade-all
 
 grade-design: $(GRADE_BUILD)/design.json
 grade-synth: $(GRADE_SYNTH)/lastovo.v
@@ -145,8 +145,13 @@ grade-release: final grade-views grade-design
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	exit $$status
 
-# Continuous integration of the grade: layout through placement, early sign-off and equivalence
-grade-ci: grade-check grade-early grade-equiv
+# Sign-off of the grade's sources: lock, design and the bench at 833 ps
+grade-function-signoff: grade-design
+	$(SIGNOFF) run signoff/lastovo_1200.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/grade_function
+
+# Continuous integration of the grade: layout through placement, early sign-off, equivalence
+# and the bench at 833 ps
+grade-ci: grade-check grade-early grade-equiv grade-function-signoff
 
 # Setup budgets of release 1.0's database at the grade's constraints
 # The database is timed in the router's timer and in OpenROAD's, at the grade's
