@@ -52,33 +52,33 @@ for the streams, 353 ps for the handshakes and 303 ps for the status inside
 it. The register port on ``reg_clk`` and scan shift are unchanged. At the
 smallest input transition and load, the largest changes of each port group
 against the release 1.1 models are these (``scripts/compare_models.py``,
-run r17, with the clock to output taken from the delay tables alone):
+layout of run r22, with the clock to output taken from the delay tables
+alone):
 
 =================== ====================== ================ ================
 Ports               Arc                    SS (ps)          FF (ps)
 =================== ====================== ================ ================
-Stream data in      setup, hold            -118.9, +105.4   +43.1, -39.5
-Handshakes in       setup, hold            -97.5, +29.1     -50.6, +17.9
-Register port in    setup, hold            +236.3, -208.4   +120.5, -101.0
-Stream data out     clock to output        -74.5            -23.3
-Handshakes out      clock to output        -105.3           -38.3
-Status              clock to output        -156.8           -65.3
-Register port out   clock to output        +218.4           +107.2
-Scan                setup, hold            -67.8, +63.4     -30.9, +31.5
-Scan                clock to output        -122.2           -49.2
+Stream data in      setup, hold            +112.9, -103.9   +61.6, -55.9
+Handshakes in       setup, hold            -91.5, -23.8     -42.3, -18.7
+Register port in    setup, hold            -94.1, +73.6     -37.5, +27.9
+Stream data out     clock to output        -88.0            -34.3
+Handshakes out      clock to output        -134.2           -56.9
+Status              clock to output        -164.7           -67.1
+Register port out   clock to output        -226.1           -117.6
+Scan                setup, hold            +54.7, -63.5     +42.1, -45.4
+Scan                clock to output        -132.9           -59.2
 =================== ====================== ================ ================
 
 The status, handshake and output stream registers stand next to their pins,
-so their clock to output falls, and the stream inputs reach registers sooner,
-so their hold requirement at SS rises by up to 105 ps. Meet it at the top
-with the clock and data skew you budget for the block's inputs; the block's
-own sign-off checks hold against an external minimum delay of 0 from the
-registers' mean clock arrival. The register port moved from the west end of
-the block to the middle of the south edge, so its setup and clock to output
-grow by about 220 ps at SS. Both stay well inside the register port's 4 ns
-budget (2,080 ps inside the block). The clock's insertion delay in the models
-grows by up to 23.2 ps at SS and 5.2 ps at FF (``max_clock_tree_path`` and
-``min_clock_tree_path`` of ``clk``), and ``reg_clk``'s by up to 34.8 ps at SS.
+so their clock to output falls. The register port's ``reg_clk`` registers are
+held in a placement region at its west pins, so its setup and clock to output
+fall by about 100 and 230 ps at SS, and its hold requirement rises by up to
+74 ps. The stream inputs reach their registers later than in release 1.1, so
+their setup requirement at SS rises by up to 113 ps, inside the stream
+budget. The clock's insertion delay in the models falls by up to 35.3 ps at
+SS and 13.3 ps at FF (``max_clock_tree_path`` of ``clk``), and its shortest
+path grows by up to 10.3 ps; ``reg_clk``'s falls by about 56 ps at SS and
+35 ps at FF.
 
 Power in the workload rises from 90.5 mW to 104.1 mW (estimate, run r17),
 and the static IR drop from 0.36% to 0.40%. Budget the supply for the grade's

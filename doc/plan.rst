@@ -602,6 +602,17 @@ handshake and status paths run through cells that drive wires of 150 to
   about 137 um from their pins with 42 to 85 ps of margin. Placing all of
   them at their pins lost 24 ps at the worst path, and the two handshake
   output registers alone 10 ps (run r17).
+* The register port's ``reg_clk`` registers (the front end's state,
+  ``held_*``, the read data, the acknowledge, the completion and readiness
+  synchronizers and ``u_reg_rst_sync``) are held in a placement region 20 um
+  deep at the register port's west pins. Left free, the placer put them next
+  to the register file, over 150 um from the pins, which added up to 218 ps
+  to the port's clock to output and setup in the timing models. The region
+  leaves the ``clk`` half of the port free, since its paths go to the
+  register file, which the placer then moves west beside it. Regions 10 and
+  15 um deep kept 20 to 32 ps less setup slack, and the 20 um region
+  met every bar at the project's placement seed but missed setup by 3.8 ps at
+  another seed where the layout without it passed (run r22).
 * The macros take their clock three buffer levels above the register
   leaves, one more than in release 1.0, which moves their advance from about
   16 to 34 ps at FF and to 68 ps at SS. With two levels, 383 macro inputs

@@ -13,6 +13,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/grade_gp_post.tcl
 export RESET_SYNC_X = 314.0
 export RESET_SYNC_Y = 2.4
 
+# The register port's reg_clk registers are held within this depth of the
+# west edge, um, below the highest of its pins.
+export REGISTER_PORT_DEPTH = 20
+
 # Clock tree
 # The macros take their clock three buffer levels above the register leaves,
 # one more than in release 1.0. The faster logic of the grade left 383 macro
