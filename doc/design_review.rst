@@ -7,8 +7,9 @@ failing case that was shown, its severity, the fix that the specification
 carries, and the test or run that covers it. The last column states the
 result where a run has been made, and says "not yet run" otherwise. Rows R12
 and R13 were found in a second reading of the plan and the requirements, made
-after the RTL was written, and rows R14 to R17 in a reading of the plan for
-the 1,200 MHz grade.
+after the RTL was written, rows R14 to R17 in a reading of the plan for
+the 1,200 MHz grade, and rows R18 and R19 in a reading of the grade's
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -225,10 +226,9 @@ the 1,200 MHz grade.
        pass); ``scripts/check_syncs.py`` holds the four registers in the
        corner (pass in run r17, and it fails on release 1.0's layout). The
        bench's access in the first cycle after each reset
-       (``test=first_cycle``) passes on the grade's netlists. The bench's
-       ``test=core_reset`` run can't judge the grade, because the locked
-       bench counts reset edges for a 1.0 ns clock (open, see the pending
-       list).
+       (``test=first_cycle``) passes on the grade's netlists, and so does
+       ``test=core_reset`` since the bench runs at any ``clk`` period (runs
+       r21 and r22).
    * - R16
      - Wire can't shorten the worst core paths at 833 ps (``total_c4`` needs
        75.9 ps, ``group_delta`` 74.7 ps and ``cycle_total`` 62.7 ps more).
@@ -251,6 +251,46 @@ the 1,200 MHz grade.
        synchronizer at 833 ps, is 1.4e11 years for four blocks, so no third
        stage is needed), and ``scripts/check_syncs.py`` on the grade's
        layout (pass in run r17, and it fails on release 1.0's layout).
+   * - R18
+     - The testbench treated the two asynchronous clocks as phase-locked. At
+       ``clk`` 1.0 ns and ``reg_clk`` 4.0 ns every ``reg_clk`` edge met a
+       ``clk`` edge at one phase, and the runs ``test=registers``,
+       ``test=core_reset`` and ``test=port_reset`` failed at every other
+       ``clk`` period tried: a precondition that 4.0 ns is a whole number of
+       ``clk`` periods, a reset edge count that held only at 1.0 ns, and a
+       negative delay. The register-port crossing, the core reset sequence
+       and the port-reset sweep had been simulated at one phase only.
+     - high
+     - The bench derives every delay from the periods that it is given,
+       runs ``reg_clk`` 0.2% to 0.8% off 4.0 ns from a start phase picked
+       from the seed, so its edges walk through every phase of ``clk``, and
+       checks the access latencies against the ranges of the interface
+       description (Register port, Access latency). The RTL is unchanged.
+     - all twelve runs at several ``clk`` periods (run r21): release 1.0 at
+       1.0 and 0.833 ns and release 1.1 at 1.0, 0.9, 0.833 and 0.75 ns pass
+       in Verilator, and at 1.0 and 0.833 ns in the four-state simulator.
+       The runs that cross took their requests at 45 to 225 distinct phases
+       of ``clk``, and every steady access saw ``reg_ack`` at the 6th edge.
+       The range checks fail on a copy with a third synchronizer stage.
+       Coverage and mutants at 1.0 ns are unchanged. The walking phase found
+       no fault in the RTL. The grade's whole sign-off run passes the bench,
+       coverage, mutant and gate-level checks at 833 ps (runs r22 and r23).
+   * - R19
+     - The grade placed the register port's logic near the middle of the
+       south edge, over 150 um from its west pins, and its models' clock to
+       output grew by up to 218 ps at SS. It is inside the 2,080 ps budget,
+       but adds a chip-level margin cost that the floorplan did not choose.
+     - low
+     - Keep the register port's ``reg_clk`` registers near their pins with a
+       placement region, if setup and hold at 833 ps and the other port
+       groups hold.
+     - the grade's placement and its port margins by group (run r22): a
+       20 um region holds the 88 registers at a median 22.8 um from their
+       pins, sign-off slack is +39.1 ps setup and +4.0 ps hold, every port
+       group keeps at least its margin of before, and the models' register
+       port clock to output falls 226 ps below release 1.1's at SS. Adopted.
+       At another placement seed the layout misses setup by 3.8 ps where the
+       one without the region passes (open).
 
 Mutants that no port sequence shows
 -----------------------------------

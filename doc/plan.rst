@@ -627,8 +627,9 @@ harder. On release 1.0's database at 833 ps, the cells on failing paths of
 one lane's ``total_c4`` cone times 16, with those of the monitor, the register
 file and the port cones, come to 516 (about 1% of the cells), and all the cells
 of those cones to 3,288 (about 6%), against the specification's cap of 32%
-(run r15). The grade's layout uses 2,591 SLVT cells, 4.6% of its 56,276 cells,
-which the project's Vt check holds to the cap (run r17).
+(run r15). The grade's layout uses 2,680 SLVT cells, 4.7% of its cells,
+which the project's Vt check holds to the cap (run r22; 4.6% without the
+register port region in run r17).
 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~

@@ -169,3 +169,19 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082, 9,156 and 9,239
+   * - `r21 <r21_bench_any_period.rst>`_
+     - testbench at any clk period with reg_clk's phase walking: all twelve runs of release 1.0 at 1.0 and 0.833 ns and of release 1.1 at 1.0, 0.9, 0.833 and 0.75 ns pass (make bench-periods); coverage and mutants at 1.0 ns unchanged
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+   * - `r22 <r22_register_port_region.rst>`_
+     - 1,200 MHz grade: register-port placement region trials, the 20 um region adopted; whole sign-off run with the new bench (every design item passes, four checks fail only on stale pending rows)
+     - +39.1 (sign-off, at 833 ps)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,245 (56,500 cells)
