@@ -185,3 +185,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,245 (56,500 cells)
+   * - `r23 <r23_release_1_2.rst>`_
+     - release 1.2: make release of the 1,200 MHz grade from a clean checkout of e285682, sign-off run with the release bars (SIGNOFF PASS, 31 checks), own checks and views pass
+     - +39.1 (sign-off, at 833 ps)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,245 (56,500 cells)
