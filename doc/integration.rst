@@ -33,7 +33,7 @@ grade's own views, which ``make grade-views`` builds into
 ============================================ =========================================================
 View                                         Change against release 1.1
 ============================================ =========================================================
-``lastovo.gds``                              new layout inside the same outline (run r17)
+``lastovo.gds``                              new layout inside the same outline (run r22)
 ``lastovo_ss.lib``, ``lastovo_ff.lib``       new timing models, committed as
                                              ``views/lastovo_1_2_ss.lib`` and
                                              ``views/lastovo_1_2_ff.lib``
@@ -80,8 +80,8 @@ SS and 13.3 ps at FF (``max_clock_tree_path`` of ``clk``), and its shortest
 path grows by up to 10.3 ps; ``reg_clk``'s falls by about 56 ps at SS and
 35 ps at FF.
 
-Power in the workload rises from 90.5 mW to 104.1 mW (estimate, run r17),
-and the static IR drop from 0.36% to 0.40%. Budget the supply for the grade's
+Power in the workload rises from 90.5 mW to 104.1 mW (estimate, run r22),
+and the static IR drop from 0.36% to 0.49%. Budget the supply for the grade's
 figure.
 
 ``REVISION`` reads 0x0000_0101 in the grade, as in release 1.1, because the
@@ -89,10 +89,7 @@ RTL is the same. Software can't tell the grade from release 1.1 by a
 register, and needs none, since both behave alike cycle for cycle. Tell them
 apart by the controller's own part configuration.
 
-The grade is not signed off. Every check of its layout passes, but three
-runs of release 1.1's locked testbench can't run at 833 ps, so the sign-off
-command leaves the bench, coverage, mutant and gate-level checks open (run
-r17, and the README).
+The grade is signed off at commit e285682 (run r23, and the README).
 
 Release 1.1
 -----------

@@ -9,15 +9,12 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.2     none (the grade   ``make release``             r17, r18, r19, r20   the commit that
-        is not signed                                                       adds run r20
-        off; its runs
-        are of 5de8d85
-        to 2f56e86)
-1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20   the commit that
-                          39aa394: ``make release``)                        adds run r14
-1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r20   ec4cccb
-                          fe0fdf6: ``make release``)
+1.2     e285682           ``make release``             r22, r23, r24        the commit that
+                                                                            adds run r24
+1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20,  the commit that
+                          39aa394: ``make release``)   r24                  adds run r14
+1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r20,  ec4cccb
+                          fe0fdf6: ``make release``)   r24
 ======= ================= ============================ ==================== ================
 
 Run r13, ``make release`` on a fresh clone of 39aa394, gave ``SIGNOFF PASS``
@@ -36,14 +33,22 @@ specification, section The 1,200 MHz grade). The outline, pins, pin order,
 supply pins and abstract are release 1.0's, so it replaces release 1.1 in
 place. ``REVISION`` reads 0x0000_0101 in it, as in release 1.1, because the
 two behave alike at every port. The grade is named release 1.2, or the
-1,200 MHz grade of release 1.1, and its views carry the layout run r17 in
+1,200 MHz grade of release 1.1, and its views carry the layout run r22 in
 their headers.
 
-The grade is not signed off. Every check of its layout passes, but three runs
-of release 1.1's locked testbench can't run at 833 ps, so the sign-off command
-gives ``SIGNOFF OPEN`` without the release bars and fails with them (runs r17,
-r18 and r20). The integration notes (section Release 1.2) tell the chip team what
-to take over and how the port timing differs from release 1.1's.
+Release 1.2 is signed off at commit e285682. Run r23, ``make release`` on a
+fresh clone of that commit with an empty build folder, gave ``SIGNOFF PASS``
+with the release bars, and every own check passed. Before
+run r21 the grade could not be signed off, because three runs of the
+testbench could not run at any ``clk`` period but 1.0 ns. The bench now runs
+at any period and walks ``reg_clk``'s phase against ``clk``, and it found no
+fault in the RTL's crossing or reset logic. The register port's registers
+stand at their pins in the grade's layout (run r22). The integration notes
+(section Release 1.2) tell the chip team what to take over and how the port
+timing differs from release 1.1's.
+
+The testbench of releases 1.0 and 1.1 is the same changed bench. Their RTL,
+layouts and views are unchanged, and run r24 signed them off again with it.
 
 Release 1.1
 -----------

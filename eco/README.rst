@@ -4,9 +4,10 @@ Release 1.1 ECO
 Release 1.1 adds the corrected-bit count (``CORRECTED``, 0x0D) and the
 revision register (``REVISION``, 0x0E) to release 1.0. The interface
 description specifies both (section Registers). The change is made on the
-routed database of release 1.0, whose RTL, testbench, test cases, flow
-scripts and settings stay frozen, so ``make signoff`` still rebuilds and signs
-off release 1.0 beside it.
+routed database of release 1.0, whose RTL, test cases, flow scripts and
+settings stay frozen, so ``make signoff`` still rebuilds and signs off release
+1.0 beside it. The testbench of both releases changed once since, in run r21,
+to run at any ``clk`` period, and ``bench.patch`` was made again for it.
 
 Sources
 -------

@@ -193,3 +193,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,245 (56,500 cells)
+   * - `r24 <r24_signoff_three_releases.rst>`_
+     - make signoff of releases 1.0, 1.1 and 1.2 side by side with the new bench, after r23 in the same clean checkout of e285682 (SIGNOFF PASS, PASS, PASS), every own check passes, final DEFs of 1.0 and 1.1 equal run r20's
+     - +90.8, +78.1 and +39.1 (sign-off)
+     - 0
+     - +3.0, +3.0 and +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,082, 9,156 and 9,245

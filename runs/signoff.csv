@@ -14,19 +14,19 @@ lastovo,synth_cells,48913
 lastovo,timed_endpoints,62474
 lastovo,wire_length_um,815932
 lastovo_1200,bench_iteration_cycles,1085
-lastovo_1200,cell_area_um2,9239.24
+lastovo_1200,cell_area_um2,9244.65
 lastovo_1200,core_area_um2,51268.1
 lastovo_1200,die_area_um2,53366.4
 lastovo_1200,excepted_endpoints,488
 lastovo_1200,exceptions,34
-lastovo_1200,hold_slack_ns,0.003715
+lastovo_1200,hold_slack_ns,0.004038
 lastovo_1200,max_delays_ns,4.833
 lastovo_1200,period_ns,0.833
-lastovo_1200,power_mw,104.061
-lastovo_1200,setup_slack_ns,0.044875
+lastovo_1200,power_mw,104.068
+lastovo_1200,setup_slack_ns,0.039148
 lastovo_1200,synth_cells,50149
 lastovo_1200,timed_endpoints,62822
-lastovo_1200,wire_length_um,845923
+lastovo_1200,wire_length_um,854635
 lastovo_eco,bench_iteration_cycles,1085
 lastovo_eco,cell_area_um2,9156.27
 lastovo_eco,core_area_um2,51268.1

@@ -10,12 +10,13 @@ checks to stop at zero or give up when the count stops falling. The block
 datapath registers placed in 16 lane slices, and in a 1,200 MHz grade laid
 out again in the same outline.
 
-![Layout of the 1,200 MHz grade by unit and slice, run r17](doc/layout_1_2.png)
+![Layout of the 1,200 MHz grade by unit and slice, run r22](doc/layout_1_2.png)
 
 The picture shows the layout of the 1,200 MHz grade (run
-[r17](runs/r17_grade_layout.rst)) with its wires left out: the ten macros,
-the 16 lane slices between the macro rows, the units around them, and the
-core reset synchronizer (red) in the stream corner at the south east.
+[r22](runs/r22_register_port_region.rst)) with its wires left out: the ten
+macros, the 16 lane slices between the macro rows, the units around them, the
+core reset synchronizer (red) in the stream corner at the south east, and the
+register port's front end at its pins in the south west.
 
 ## Releases
 
@@ -23,59 +24,58 @@ Each release is named by the commit that was signed off; the release notes
 (`doc/release_notes.rst`) list them with the runs that signed them off. The
 repository carries no tags, so use the commit.
 
-### Release 1.2, the 1,200 MHz grade (not signed off)
+### Release 1.2, the 1,200 MHz grade
 
-Release 1.2 is the 1,200 MHz grade of release 1.1: the same RTL, function and
-testbench, laid out again for a `clk` period of 833 ps, with every other
-target of the specification as it stands. It keeps release 1.0's outline,
-pins, pin order, supply pins and abstract, so it replaces release 1.1 in
-place, and `REVISION` reads 0x0000_0101 in it as in release 1.1. `make
-grade-final` synthesizes the patched copy at 833 ps and lays it out with
-`flow/config_1200.mk`, which changes against release 1.0 only what the
-specification (section The 1,200 MHz grade) lists: the core reset
-synchronizer in the stream corner, the two stages of every synchronizer
-abutted, the status and output stream registers at their pins, and the
-macros' clock taps one level further up the tree. `make grade-views` builds
-its views into `build/grade/views/`, with the abstract held equal to release
-1.0's, and its timing models are committed as `views/lastovo_1_2_ss.lib` and
-`views/lastovo_1_2_ff.lib`.
+Release 1.2 is the 1,200 MHz grade of release 1.1: the same RTL and function,
+laid out again for a `clk` period of 833 ps, with every other target of the
+specification as it stands. It keeps release 1.0's outline, pins, pin order,
+supply pins and abstract, so it replaces release 1.1 in place, and `REVISION`
+reads 0x0000_0101 in it as in release 1.1. `make grade-final` synthesizes the
+patched copy at 833 ps and lays it out with `flow/config_1200.mk`, which
+changes against release 1.0 only what the specification (section The 1,200
+MHz grade) lists: the core reset synchronizer in the stream corner, the two
+stages of every synchronizer abutted, the status and output stream registers
+at their pins, the register port's `reg_clk` registers in a region at its
+west pins, and the macros' clock taps one level further up the tree. `make
+grade-views` builds its views into `build/grade/views/`, with the abstract
+held equal to release 1.0's, and its timing models are committed as
+`views/lastovo_1_2_ss.lib` and `views/lastovo_1_2_ff.lib`.
 
-The grade is not signed off. Its whole sign-off run passes every check of the
-layout (timing at 833 ps with +44.9 ps of setup and +3.7 ps of hold, frozen
-pins and outline, equivalence, LVS, DRC, IR drop, power), and every own check
-passes on its layout ([r17](runs/r17_grade_layout.rst)). But the sign-off
-command gives `SIGNOFF OPEN`, because three of the twelve runs of release
-1.1's testbench, which is locked, can't run at any `clk` period but 1.0 ns:
-`test=registers` stops on its own check that `reg_clk` is a whole number of
-`clk` periods, `test=core_reset` counts reset edges for a 1.0 ns clock, and
-`test=port_reset` computes a negative delay. `tb/pending` lists them, with
-the coverage, mutant and gate-level checks that need every run to pass. The
-register port probe, the core reset sequence and the port reset sweep are
-therefore unverified at 833 ps. A bench that runs at 833 ps needs a change to
-the locked bench. `make release` on a fresh clone of 5de8d85, with an empty
-build folder, rebuilt the grade's layout byte for byte and its views, and every
-own check passed; with the release bars the pending runs count as failures, so
-the sign-off command gave `SIGNOFF FAIL` with 27 checks passed
-([r18](runs/r18_release_1_2.rst)).
-`make signoff` on a fresh clone of 0f21385 rebuilt all three releases, with
-the final DEFs of releases 1.0 and 1.1 byte-equal to those before the grade's
-changes to the shared flow files, and signed them off side by side:
-`SIGNOFF PASS` for releases 1.0 and 1.1 and `SIGNOFF OPEN` for the grade on
-the three bench runs. Release 1.0's scan and reset checks stopped there on a
-path fault of the grade's change to the scan check, which commit 8336c04
-mends; on the same build every own check of the three layouts then passed
-([r19](runs/r19_signoff_three_releases.rst)). `make signoff` on a fresh
-clone of 2f56e86 then gave the same three verdicts, with every own check
-passing on all three layouts, in 59 minutes
-([r20](runs/r20_signoff_three_releases.rst)).
+Release 1.2 is signed off at commit e285682. `make release` on a fresh clone
+of that commit, with an empty build folder, built the layouts, the grade's
+views and its own checks, and ran the grade's whole sign-off run with the
+release bars: `SIGNOFF PASS` with 31 checks passed and nothing pending, and
+every own check passed ([r23](runs/r23_release_1_2.rst)). The commits after
+e285682 change only records and documents. `make signoff` in the same checkout
+then signed off all three releases side by side: `SIGNOFF PASS` for releases
+1.0, 1.1 and 1.2, every own check passing on the three layouts, and the final
+DEFs of releases 1.0 and 1.1 byte-equal to those of run r20, in 49 minutes
+([r24](runs/r24_signoff_three_releases.rst)).
+
+Until run r21 the grade could not be signed off, because three runs of the
+testbench (`test=registers`, `test=core_reset`, `test=port_reset`) failed at
+every `clk` period but 1.0 ns. The bench had treated the two asynchronous
+clocks as phase-locked, with every `reg_clk` edge 0.13 ns after a `clk` edge,
+in releases 1.0 and 1.1 too (design review, row R18). It now derives every
+delay from the periods that it is given, runs `reg_clk` 0.2% to 0.8% off
+4.0 ns so that its edges walk through every phase of `clk`, and checks the
+register accesses against the latency ranges that the interface description
+now states (Register port, Access latency). All twelve runs pass on release
+1.0 at 1.0 and 0.833 ns and on release 1.1 at 1.0, 0.9, 0.833 and 0.75 ns
+(`make bench-periods`), and the walking phase found no fault in the RTL's
+crossing or reset logic ([r21](runs/r21_bench_any_period.rst)). The grade's
+placement also holds the register port's registers at their pins now (row
+R19), which takes the port's clock to output 226 ps below release 1.1's at SS
+([r22](runs/r22_register_port_region.rst)).
 
 ### Release 1.1
 
 Release 1.1 adds two read-only registers: `CORRECTED` (0x0D), the number of
 code bits that the last decode changed against the hard decisions of their
 reads, and `REVISION` (0x0E), which reads 0x0000_0101. It is made as an ECO
-on the routed database of release 1.0 (`eco/README.rst`). The RTL, testbench,
-test cases, flow scripts and settings of release 1.0 stay frozen; the change
+on the routed database of release 1.0 (`eco/README.rst`). The RTL, test
+cases, flow scripts and settings of release 1.0 stay frozen, and its testbench
+changed once since, in run r21; the change
 is held as patches in `eco/`, which make applies to a copy under
 `build/eco/`. The ports, pins, outline, macros, power grid, abstract and the
 place of every 1.0 cell are unchanged. `make eco-views` builds the 1.1 views
@@ -104,6 +104,15 @@ fe0fdf6 up to ec4cccb change only the records, this README, the tools' notes
 and the picture's PNG date chunks. `make signoff` on a fresh clone of aaa245c
 gave `SIGNOFF PASS` as well, with every own check passing and the checkout
 left unmodified ([r11](runs/r11_signoff_at_v1_0.rst)).
+
+The testbench of releases 1.0 and 1.1 changed after their sign-off: since run
+[r21](runs/r21_bench_any_period.rst) it runs at any `clk` period and walks
+`reg_clk`'s phase against `clk` (see Release 1.2). Before, the register-port
+crossing, the core reset sequence and the port-reset sweep had been simulated
+at one phase only. Their RTL and layouts are unchanged, every run passes with
+the new bench at both releases' own period and at others, with coverage and
+mutant counts unchanged, and run [r24](runs/r24_signoff_three_releases.rst)
+signed both off again with it, with final DEFs byte-equal to run r20's.
 
 Chip integration takes the block as views. `make views` builds those of
 release 1.0 into `build/views/` from the final layout: the merged GDS, the
@@ -153,25 +162,27 @@ The figures of this table name the run that made them; the run records in
 | Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars from a clean checkout, own checks pass ([r13](runs/r13_release_1_1.rst)) |
 
 The 1,200 MHz grade changes these figures (run
-[r17](runs/r17_grade_layout.rst), `make grade-signoff`, against release 1.1
-of run [r14](runs/r14_signoff_both_releases.rst)):
+[r23](runs/r23_release_1_2.rst), `make release` from a clean checkout of
+e285682, against release 1.1 of run [r14](runs/r14_signoff_both_releases.rst)):
 
 | Target | Specification | 1,200 MHz grade |
 |---|---|---|
-| Core clock | 833 ps at SS, 30 ps uncertainty, 5% OCV | setup WNS +44.9 ps, TNS 0 (release 1.1: +78.1 ps at 1,000 ps) |
-| Hold | met at FF, 8 ps uncertainty | hold WNS +3.7 ps |
-| Scan shift at 200 MHz | met | setup WNS +163.8 ps at SS |
-| Port budgets | the specification's port delays in ps: 403 ps for the streams, 353 ps for the handshakes, 303 ps for the status inside the block | all met; worst margins +84.9 ps input stream, +141.2 ps output stream, +41.9 ps handshake inputs, +76.0 ps handshake outputs, +60.2 ps status (router's timer) |
+| Core clock | 833 ps at SS, 30 ps uncertainty, 5% OCV | setup WNS +39.1 ps, TNS 0 (release 1.1: +78.1 ps at 1,000 ps) |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +4.0 ps |
+| Scan shift at 200 MHz | met | setup WNS +212.0 ps at SS |
+| Port budgets | the specification's port delays in ps: 403 ps for the streams, 353 ps for the handshakes, 303 ps for the status inside the block | all met in sign-off; worst margins +96.5 ps input stream, +145.4 ps output stream, +55.5 ps handshake inputs, +101.2 ps handshake outputs, +111.4 ps status (router's timer, [r22](runs/r22_register_port_region.rst)) |
+| Register port | 2,080 ps inside the block at 4.0 ns | clock to output 226 ps below release 1.1's at SS in the models ([r22](runs/r22_register_port_region.rst)) |
 | Iteration time | at most 1,152 cycles | 1,085 cycles (0.90 us) |
-| Size | about 50,000 cells, at most 100,000 | 50,149 cells after synthesis, 56,276 routed |
+| Size | about 50,000 cells, at most 100,000 | 50,149 cells after synthesis, 56,500 routed |
 | Outline | release 1.0's, die at most 53,400 um2 | 326.70 x 163.35 um, pins, pin order and abstract equal to release 1.0's; 53.5% utilization |
-| SLVT share | at most 32% of cells | 4.6% |
+| SLVT share | at most 32% of cells | 4.7% |
 | Slices | every slice register within 2 um of its site | all on their site |
 | Scan | eight balanced chains that shift | 8 chains of 1,788 to 1,789 flops; all shift in simulation |
 | Synchronizers | stages abutted, MTBF given | all five pairs abutted with no buffer; lowest MTBF 1.4e11 years for four blocks ([r16](runs/r16_synchronizer_mtbf.rst)) |
-| Static IR drop | at most 2% per rail | 0.40% (estimate) |
+| Testbench at 833 ps | every run passes | 12 runs pass on the RTL, and all 24 items of the gate-level check on both netlists; 100% of lines and branches; 29 of 30 mutants and 16 of 20 control mutants caught |
+| Static IR drop | at most 2% per rail | 0.49% (estimate) |
 | Power | none given | 104.1 mW in the sustained workload (estimate; release 1.1: 90.5 mW) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF OPEN`: 27 checks pass, bench, coverage, mutants and gatesim open on three runs of the locked bench; own checks pass ([r20](runs/r20_signoff_three_releases.rst)); with the release bars `SIGNOFF FAIL` ([r18](runs/r18_release_1_2.rst)) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars from a clean checkout, own checks pass ([r23](runs/r23_release_1_2.rst)) |
 
 ## What is closed and what is open
 
@@ -202,10 +213,13 @@ grade: its constraints, the timing of release 1.0's database at 833 ps with
 each path split into cell and wire delay (run r15), the synchronizer MTBF from
 a circuit simulation of the flip-flops (run r16), the specification's section
 on the grade and review rows R14 to R17, synthesis at 833 ps with its
-equivalence proof, the floorplan changes, the layout to a routed GDS whose
-sign-off checks of the layout all pass, the project's own checks on it, its
-views and committed models, the readable picture, and the integration notes
-on how its port timing differs from release 1.1's.
+equivalence proof, the floorplan changes, the register port held at its pins
+(review row R19), the layout to a routed GDS, its sign-off with the release
+bars from a clean checkout, the project's own checks on it, its views and
+committed models, the readable picture, and the integration notes on how its
+port timing differs from release 1.1's. The testbench runs at any `clk`
+period and walks `reg_clk`'s phase against `clk`, with the latency ranges of
+the interface description checked (review row R18).
 
 Open:
 
@@ -234,18 +248,19 @@ Open:
 * The patched testbench checks the exact edge at which `CORRECTED` changes
   only in its registers run, and its check during the next codeword's
   decode proves little when that decode runs no iteration.
-* Release 1.2 is not signed off: three runs of release 1.1's locked
-  testbench (`test=registers`, `test=core_reset`, `test=port_reset`) fail at
-  every `clk` period but 1.0 ns, also with release 1.0's RTL and bench, so the
-  sign-off command leaves the bench, coverage, mutant and gate-level checks
-  open (`tb/pending`, run r17). The grade's register port probe, core reset
-  sequence and port reset sweep are unverified at 833 ps until the bench is
-  changed.
-* Release 1.2: hold is met by 3.7 ps, at the scan input of a rotator
-  register. The register port moved to the middle of the south edge, so its
-  models' setup and clock to output grow by about 220 ps at SS, within the
-  2,080 ps budget, and the stream inputs' hold requirement at SS grows by up to
-  105 ps (integration notes). Power rises to 104.1 mW (estimate).
+* Release 1.2: hold is met by 4.0 ps. The register port region met every bar
+  at the flow's placement seed, but with another seed the layout missed setup
+  by 3.8 ps on the handshake path from `out_ready`, where the layout without
+  the region kept +34.8 ps, and the cause was not found (run r22). The stream
+  inputs' setup requirement at SS grows by up to 113 ps against release 1.1
+  in the models, inside the stream budget (integration notes). Power rises to
+  104.1 mW (estimate).
+* Testbench: the range check of a request raised as both resets are released
+  allows one edge for the synchronizers' window, so at 1.0 ns it did not fail
+  on a copy with a third synchronizer stage, which the other two range checks
+  caught (run r21). The bench's own timing is ideal: the 50 ps window stands
+  for the synchronizers' setup and hold, and zero-delay simulation never
+  resolves a sample late.
 * Release 1.2: the SLVT estimate of review row R16 (run r15) was made while
   the first layout of the grade ran, not before it. The synchronizer MTBF
   assumes abutted flip-flops with 1 fF of wire; the grade's own QN nets were
@@ -264,8 +279,11 @@ checks, the floorplan, scan and slice checks, the early sign-off run on
 the placed design, the lock, design and bench checks of the release 1.1
 configuration on the patched copy, and for the 1,200 MHz grade its synthesis,
 equivalence proof, layout through detailed placement with the floorplan,
-scan, slice and synchronizer checks, and its early sign-off run. It took 19
-minutes on 15 cores from a fresh clone of 8336c04, with an empty HOME. CI runs it through
+scan, slice and synchronizer checks, its early sign-off run, and the
+sign-off command's lock, design and bench checks of the grade, which run the
+bench at 833 ps. It took 22 minutes on 15 cores from a fresh clone of
+eb8543c, with an empty HOME, while a sign-off run of four jobs shared the
+machine. CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
@@ -278,6 +296,7 @@ Other targets:
 | `make gen` | regenerates the code tables, the schedule and the test cases |
 | `make frame-errors` | the model's frame error rate against full min-sum (outside CI, about a minute) |
 | `make bench`, `make bench-lanes8`, `make bench-four-state` | the testbench in the two-state and four-state simulators |
+| `make bench-periods` | every run of release 1.0 at 1.0 and 0.833 ns and of release 1.1 at 1.0, 0.9, 0.833 and 0.75 ns |
 | `make synth`, `make equiv`, `make synth-cells` | synthesis, the equivalence proof, cells by unit |
 | `make place report check` | layout through detailed placement, its reports and checks |
 | `make early` | the sign-off command's early run on the placed design |
