@@ -129,8 +129,9 @@ together (power-on)
 
 In the last row the core side decides. ``clk`` edge B + 34 comes 34 to 35
 ``clk`` periods after the release (34 x 833 ps = 28.3 ns to 35 x 1.0 ns =
-35.0 ns), which is the 8th to 10th ``reg_clk`` edge after it, and the front end
-alone would be ready at the 13th. A request that the front end took before it
+35.0 ns), so the first ``reg_clk`` edge after it is the 8th to 10th after the
+release. The front end alone would let the requester see ``reg_ack`` at the
+13th. A request that the front end took before it
 saw a core reset waits on the core side instead, and is acknowledged exactly
 once after the reset ends (see Resets).
 
