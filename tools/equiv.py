@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--drop-output", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE")
+    parser.add_argument("--golden-netlist", help="gate netlist to check against, in place of the RTL")
     parser.add_argument("--reference-tool", required=True)
     parser.add_argument("--checker", required=True)
     parser.add_argument("--template", required=True)
@@ -106,6 +107,15 @@ def main():
     for finding in open_values:
         say("  open value: " + " ".join(finding))
 
+    # Take a gate netlist as the golden, with the reference's boxes for the macros
+    if args.golden_netlist:
+        with open(args.golden_netlist) as handle:
+            text = handle.read()
+        with open(os.path.join(inputs, "golden.v"), "w") as handle:
+            handle.write(strip_ports(text, top, args.drop_output))
+        golden_x = "free"
+        say(f"golden: {args.golden_netlist}")
+
     # Copy the netlist without the ports that the reference lacks
     with open(args.netlist) as handle:
         text = handle.read()
@@ -133,7 +143,8 @@ def main():
         handle.write(job)
 
     # Run the check, which passes on exit 0 alone
-    say(f"checking {args.netlist} against the reference, {args.threads} threads, {args.budget} s at most")
+    golden = "the golden netlist" if args.golden_netlist else "the reference"
+    say(f"checking {args.netlist} against {golden}, {args.threads} threads, {args.budget} s at most")
     start = time.time()
     with open(os.path.join(out, "check.log"), "w") as log:
         try:

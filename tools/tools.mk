@@ -32,6 +32,10 @@ EQUIV_BUDGET_S ?= 3600
 EQUIV_RUN = $(PYTHON) tools/equiv.py --reference-tool "$(SYNTH) ref" --checker $(EQUIV) \
 	--template tools/equiv_job.yaml --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
 
+# Equivalence of a laid-out netlist with a synthesized one, which is given by --golden-netlist
+EQUIV_NETLIST_RUN = $(PYTHON) tools/equiv.py --reference-tool "$(SYNTH) ref" --checker $(EQUIV) \
+	--template tools/equiv_job_netlist.yaml --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
+
 # Check that every team tool is installed
 .PHONY: tools-check
 tools-check:
