@@ -17,6 +17,41 @@ The views described here are those of layout run r09, which their headers
 name. The whole sign-off run r09, from a clean checkout, gave ``SIGNOFF PASS``. Figures that
 rest on the macros' typical-only models are marked as estimates.
 
+Release 1.3, spare cells
+------------------------
+
+Release 1.3 is the 1,200 MHz grade laid out again with 32 clusters of spare
+cells, so that a later functional or timing fix can be made in metal alone.
+It replaces release 1.2 in place: the RTL, the function, the constraints, the
+ports, the pins, the pin order, the outline and the abstract are the same,
+and ``REVISION`` reads 0x0000_0101. Its views have the names of release
+1.2's.
+
+With the layout you also get the list of spare cells, ``spares.csv``, which
+``make spares-final`` writes beside the final DEF in
+``build/spares/flow/final/``. It has one row for each of the 576 cells:
+
+=============== ==============================================================
+Column          Content
+=============== ==============================================================
+``name``        instance name, ``spare_<k>_<kind><n>`` (specification,
+                section Spare cells)
+``cell``        library cell
+``x_um``,       placement origin of the cell in the block, um, as in the DEF
+``y_um``
+``orient``      orientation
+``cluster``     cluster number, 00 to 31
+``clock``       ``clk`` or ``reg_clk`` for a flip-flop, empty for a gate
+``clock_net``   the clock tree net at the flip-flop's clock pin
+=============== ==============================================================
+
+Every input of a spare cell is tied low by its cluster's tie cell and every
+output is open, so the spares add no path and no load that your timing sees,
+only 64 clock sinks inside the block. A metal ECO of the block is made on
+the block's own layout and delivered as a new release with its own views.
+You need the list only to plan or review such a change, for example to see
+which clusters stand near the register file.
+
 Release 1.2, the 1,200 MHz grade
 --------------------------------
 

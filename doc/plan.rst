@@ -659,3 +659,181 @@ twice in each access at the fastest rate of one access per six ``reg_clk``
 cycles, and each reset pin and ``core_ready`` to assert and release once a
 second. No figure calls for a third stage, because the lowest, the request
 synchronizer at 833 ps, is 1.4e11 years for the controller's four blocks.
+
+Spare cells
+-----------
+
+Release 1.3 is the 1,200 MHz grade laid out again with spare cells, so that
+a small functional or timing fix after tape-out changes only the metal masks.
+Its RTL, synthesized netlist, constraints, limits, outline, pins, pin order
+and abstract are those of release 1.2, and ``REVISION`` still reads
+0x0000_0101. ``make spares-final`` lays out the grade's netlist with
+``flow/config_spares.mk``, which includes the grade's settings and inserts the
+spares after global placement (``flow/spares.tcl``).
+
+Cluster
+~~~~~~~
+
+Every spare cell belongs to a cluster of 18 cells, all LVT:
+
+====== ======================= ===== ===============================================
+Kind   Cell                    Count Use
+====== ======================= ===== ===============================================
+dff    ``SDFHx1_ASAP7_75t_L``  2     the design's own scan flip-flop
+inv    ``INVx1_ASAP7_75t_L``   2
+buf    ``BUFx4_ASAP7_75t_L``   2     drives a wide net, such as a clear
+hold   ``BUFx2_ASAP7_75t_L``   1     hold repair
+nand2  ``NAND2x1_ASAP7_75t_L`` 2
+nor2   ``NOR2x1_ASAP7_75t_L``  2
+and2   ``AND2x2_ASAP7_75t_L``  1     smallest drive outside the barred ``xp`` cells
+or2    ``OR2x2_ASAP7_75t_L``   1     smallest drive outside the barred ``xp`` cells
+ao22   ``AO22x1_ASAP7_75t_L``  1     2:1 multiplexer, since the kit has no MUX2
+aoi22  ``AOI22x1_ASAP7_75t_L`` 1
+oai22  ``OAI22x1_ASAP7_75t_L`` 1
+xor2   ``XOR2x1_ASAP7_75t_L``  1
+tie    ``TIELOx1_ASAP7_75t_L`` 1     holds every input of the cluster low
+====== ======================= ===== ===============================================
+
+A cluster takes 2.26 um2. Cluster ``k`` (two digits, numbered from west to
+east) names its cells ``spare_<k>_<kind><n>``, with ``n`` counted from 0 for
+each kind. A kind that ends in a digit takes an underscore before ``n``, so
+cluster 7 holds ``spare_07_dff0``, ``spare_07_nand2_1`` and
+``spare_07_tie0``. The net of the tie cell is ``spare_<k>_low``. A metal ECO
+refers to these names, so they must not change.
+
+Count
+~~~~~
+
+The spares are sized from the logic that takes ECOs: the register file
+(``u_regs``, ``u_corr``), the register port (``u_regport``,
+``u_reg_rst_sync``), the monitor (``u_mon``), the scheduler (``u_sched``), the
+loader (``u_load``) and the unloader with the status registers
+(``u_unload``). The netlist is flat, so only registers keep their unit's name.
+A gate is counted with a unit when the nearest register that it feeds belongs
+to the unit. In the layout at the flow's placement seed these units hold:
+
+=================== ========= ====== ==========
+Unit                Registers Cells  Area, um2
+=================== ========= ====== ==========
+``u_regs``          247       1,154  173.5
+``u_corr``          69        412    63.8
+``u_regport``       125       629    93.0
+``u_reg_rst_sync``  4         6      1.3
+``u_mon``           175       704    125.3
+``u_sched``         368       2,371  327.4
+``u_load``          117       575    84.4
+``u_unload``        230       903    145.2
+Total               1,335     6,754  1,013.8
+=================== ========= ====== ==========
+
+One cluster is planned for every 32 um2 of that logic, rounded up, which puts
+about 7% of its area into spare cells: 1,013.8 / 32 = 31.7, so 32 clusters
+(``SPARE_CLUSTERS``). The figure moves by about 2% from one layout to the
+next, which leaves the count at 32. The clusters hold 576 cells and 72.3 um2,
+about 1% of the block's cells and 0.14 points of utilization. The reach rule
+below needed 30 to 32 of them at the five placement seeds tried. A placement
+that needs more for the reach gets more, and the flow warns.
+
+Places
+~~~~~~
+
+The clusters are placed by ``flow/spares.tcl`` after global placement, from
+the places of the registers at that point:
+
+1. The registers of the units above are found by their instance-name prefix
+   and sequential master. Every one of them is covered by a cluster within
+   14 um (``SPARE_REACH``), taking each time the register whose reach holds
+   the most registers not yet covered.
+2. Each cluster then moves to the register nearest the mean of the registers
+   that it serves, as long as all of them stay within reach, and a cluster
+   whose registers all lie within reach of another is dropped.
+3. Over the lane slices, a grid of 60 um (``SPARE_SLICE_PITCH``) is laid over
+   the slice registers, and a grid point with no cluster within 30 um gets one
+   at its nearest slice register.
+4. The clusters left over of the 32 go to the groups with the most registers
+   for each cluster, at the register farthest from the group's clusters.
+
+Each cluster's cells are set in three rows around its point, with the tie
+cell in the middle, and detailed placement legalizes them with the rest. The
+reach of 14 um leaves 6 um against the limit of 20 um for the moves that
+come after global placement: legalization, timing repair and the tree move a
+few registers and spare cells by up to 8 um, though 99% of the registers move
+less than 2.6 um. With a reach of 16 um, one register ended 24.3 um from its
+cluster at one seed. ``scripts/check_spares.py`` measures the limit on the
+placed and the final layout (``make spares-check``, ``make
+spares-check-final``), with the bound given by its option ``--bound``.
+
+The scheduler's and the monitor's registers are spread over the whole
+datapath, so 21 of the 32 clusters stand over the slices, at those registers.
+No cluster stands there for the lane registers alone, and the step over the
+slices adds none at the seeds tried. At the flow's seed, the clusters serve
+the units as follows, each counted with the unit that has the most registers
+nearest it:
+
+=================== ======== ======================================
+Unit                Clusters Distance of its registers, median/max
+=================== ======== ======================================
+``u_regs``          3        5.8 / 11.9 um
+``u_corr``          1        5.2 / 11.4 um
+``u_regport``       2        4.6 / 12.3 um
+``u_reg_rst_sync``  0        7.5 / 15.6 um
+``u_mon``           9        4.7 / 12.2 um
+``u_sched``         9        5.2 / 13.7 um
+``u_load``          5        4.4 / 13.2 um
+``u_unload``        3        5.0 / 13.3 um
+=================== ======== ======================================
+
+Ties
+~~~~
+
+Every input of a spare cell is tied to its cluster's tie cell, and every
+output is left open. The spare gates, the tie cell and the tie net are set
+``dont_touch``, so timing repair neither removes, resizes nor buffers them.
+Repair reports each tie net, with its 37 loads, as a fanout that it would
+split, and leaves it. To use a spare gate, you disconnect the inputs that the
+change needs from ``spare_<k>_low`` and connect them and the output in metal.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops are clocked from the tree, so that using one changes no
+clock tree. Their clock pins are joined to the ``clk`` net before the tree is
+built, and the tree builder takes them as ordinary sinks, 64 more among about
+14,300. The clusters with the most ``reg_clk`` registers among their own, at
+most two (``SPARE_PORT_CLUSTERS``), take ``reg_clk`` instead, and these
+stand by the register port at the west edge (clusters 00 and 01 at the flow's
+seed). The flip-flops are left free during the tree step, because the tree
+builder stops at a ``dont_touch`` sink. They are set ``dont_touch`` once the
+tree is built (``flow/spares_cts_post.tcl``), because timing repair would
+otherwise swap them to RVT, since they time no path.
+
+Each spare flip-flop has ``D``, ``SI`` and ``SE`` tied low. ``SE`` low selects
+``D`` in every mode, shift included, so the flip-flop is in no scan chain and
+its output drives nothing. The chains are stitched after the first placement
+and before the spares are inserted, so no chain needs to change when an ECO
+uses a spare flip-flop, and the eight chains stay those of the grade. The
+floorplan check fails if a spare flip-flop lies on a chain or takes
+``scan_en``, and the scan shift check if a chain takes one, when each is run
+with ``--spares``.
+
+Macro clock taps
+~~~~~~~~~~~~~~~~
+
+Release 1.3 builds its clock tree as the grade does, with one change to the
+step that gives each macro its clock tap. The step hangs each macro's clock
+buffer, which stands beside the macro, on a tree net a few levels above the
+register leaves. That buffer is often 100 um from the net, and the tree
+buffer that drives the net was sized for its own subtree only. In one layout
+of those tried, four macros landed on one net driven by a BUFx4. That
+subtree, the stream and status registers included, then took its clock up to
+48 ps after the mean of the port registers at SS, against the sign-off bound
+of 5% of the period (41.7 ps). The same late taps left 376 macro inputs short
+of hold, and hold repair after the tree inserted 2,606 buffers, against 859
+to 1,063 in the other layouts and in the grade.
+
+In release 1.3 (``flow/spares_cts_post.tcl``), the tree buffer that drives a
+chosen tap is sized up to the largest tree buffer, BUFx12f, before the next
+macro is tapped. In the same layout no macro input then missed hold before
+repair, and it had 968 hold buffers in place of 3,019. Where the tap nets are
+driven by BUFx12f already, as at most seeds, the step changes nothing. The
+grade's own step, which releases 1.0 to 1.2 use, is unchanged.

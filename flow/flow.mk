@@ -200,8 +200,9 @@ VIEWS_FILES = lastovo.gds lastovo.lef lastovo_ss.lib lastovo_ff.lib lastovo_ss.s
   README.rst
 VIEWS_INPUTS = $(VIEWS_ODB) $(FLOW_BUILD)/final/lastovo.gds $(FLOW_BUILD)/slices/slices.tcl \
   $(FLOW_BUILD)/slices/sites.csv $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) flow/pin_order.txt \
-  $(FLOW_CONFIGS) flow/views.tcl flow/views_layout.tcl $(VIEWS_README)
-VIEWS_SETTINGS = $(PNR_EXE) threads=$(VIEWS_THREADS) run=$(VIEWS_RUN)
+  $(FLOW_CONFIGS) flow/views.tcl flow/views_layout.tcl $(VIEWS_README) $(if $(VIEWS_DERATE),scripts/derate_model.py)
+VIEWS_DERATE ?=
+VIEWS_SETTINGS = $(PNR_EXE) threads=$(VIEWS_THREADS) run=$(VIEWS_RUN)$(if $(VIEWS_DERATE), derate=$(VIEWS_DERATE))
 
 # Stock flow for the views, with its logs in the scratch folder
 VIEWS_FLOW = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RUN=$(VIEWS_RUN) VIEWS_ODB=$(VIEWS_ODB) \
@@ -216,6 +217,20 @@ $(VIEWS_WORK)/inputs.sha: FORCE $(FLOW_BUILD)/final/done
 	@mkdir -p $(@D)
 	@{ echo "$(VIEWS_SETTINGS)"; sha256sum $(VIEWS_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: inputs changed"; fi
+
+# Give the models' delay arcs the late and early derates
+# The model writer applies the derates to the setup and hold checks only, so
+# the clock-to-output arcs take the late one at SS and the early one at FF, and
+# the clock latency arcs the late one on their longest and the early one on
+# their shortest path.
+define views_derate
+	for corner in ss ff; do \
+	  data=$$(test $$corner = ss && echo $(word 1,$(1)) || echo $(word 2,$(1))); \
+	  $(PYTHON_EXE) scripts/derate_model.py $(VIEWS_DIR)/lastovo_$$corner.lib --out $(VIEWS_DIR)/lastovo_$$corner.lib.new \
+	    --data $$data --late $(word 1,$(1)) --early $(word 2,$(1)) && \
+	  mv $(VIEWS_DIR)/lastovo_$$corner.lib.new $(VIEWS_DIR)/lastovo_$$corner.lib || exit 1; \
+	done
+endef
 
 # Copies, abstract and netlists, then one session for each corner
 # The models are written from a copy of the functional constraints without
@@ -236,6 +251,7 @@ $(VIEWS_DIR)/SHA256SUMS: $(VIEWS_WORK)/inputs.sha
 	$(VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
 	$(VIEWS_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_ss
 	$(VIEWS_FLOW) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_ff
+	$(if $(VIEWS_DERATE),$(call views_derate,$(VIEWS_DERATE)))
 	@for view in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done

@@ -2,6 +2,7 @@
 """Lastovo floorplan and scan check"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -144,8 +145,10 @@ class Netlist:
         return found
 
 
-def check_scan(check, design, masters, netlist):
+def check_scan(check, design, masters, netlist, spares=None):
     scan_flops = {name for name, c in design.components.items() if c.master.startswith("SDFH")}
+    spare_flops = {name for name in scan_flops if spares and fnmatch.fnmatchcase(design.components[name].plain, spares)}
+    scan_flops -= spare_flops
     chains = []
     on_chain = defaultdict(int)
     for index in range(CHAINS):
@@ -191,6 +194,11 @@ def check_scan(check, design, masters, netlist):
     if lengths:
         check.item("scan:balance", max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
     missing = sorted(scan_flops - set(on_chain))
+    if spares:
+        chained = sorted(spare_flops & set(on_chain))
+        check.item("scan:spares", bool(spare_flops) and not chained,
+                   f"{len(spare_flops)} spare flops ({spares}), {len(chained)} of them on the chains"
+                   + (f", such as {chained[0]}" if chained else ""))
     twice = sorted(inst for inst, count in on_chain.items() if count > 1)
     check.item("scan:coverage", not missing and not twice,
                f"{len(scan_flops)} scan flops, {len(missing)} off the chains, {len(twice)} on two chains"
@@ -250,6 +258,10 @@ def check_scan(check, design, masters, netlist):
             else:
                 logic.append(inst)
     unreached = scan_flops - reached
+    if spares:
+        enabled = sorted(spare_flops & reached)
+        check.item("scan:spares_enable", not enabled, f"{len(enabled)} spare flops take scan_en"
+                   + (f", such as {enabled[0]}" if enabled else ""))
     port_loads = len(netlist.loads[enable.net])
     check.item("scan:enable_tree", not unreached and port_loads <= 4 and widest <= 32,
                f"scan_en drives {port_loads} loads, widest tree net {widest} loads, "
@@ -263,6 +275,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--spares", help="spare flops, which must stay off the chains (a pattern of instance names)")
     args = parser.parse_args()
 
     check = Checker()
@@ -415,7 +428,7 @@ def main():
 
     # Scan
     netlist = Netlist(design, masters)
-    check_scan(check, design, masters, netlist)
+    check_scan(check, design, masters, netlist, args.spares)
 
     if check.failures:
         print(f"check_floorplan: FAIL ({len(check.failures)} items: {', '.join(check.failures)})")

@@ -57,7 +57,10 @@ MARKERS = [
     ("u_rst_sync", re.compile(r"^u_rst_sync\."), "circle"),
     ("u_reg_rst_sync", re.compile(r"^u_reg_rst_sync\."), "square"),
     ("crossing", re.compile(r"^u_regport\.u_\w+_sync\."), "circle"),
+    ("spares", re.compile(r"^spare_\d+_tie0$"), "square"),
 ]
+SPARE_LABEL = "spare clusters"
+SPARE_MARKER_COLOUR = "#0090ff"
 CROSSING_LABEL = "crossing syncs (u_regport)"
 CROSSING_COLOUR = "#00c000"
 
@@ -423,7 +426,7 @@ def main():
 
     # Mark the synchronizers
     radius = 12 * pixel
-    marker_colours = dict(colours, crossing=CROSSING_COLOUR)
+    marker_colours = dict(colours, crossing=CROSSING_COLOUR, spares=SPARE_MARKER_COLOUR)
     for key, pattern, shape in MARKERS:
         colour = marker_colours[key]
         rings = picture.layer("marker " + key, colour, hollow=True, width=3)
@@ -434,7 +437,7 @@ def main():
                                  centre.y + 3 * pixel))
             around = db.DBox(centre.x - radius, centre.y - radius, centre.x + radius, centre.y + radius)
             rings.insert(db.DPolygon.ellipse(around, 32) if shape == "circle" else db.DPolygon(around))
-    print("layout_picture: marked " + ", ".join(f"{len(marked[key])} {key} flops" for key, _, _ in MARKERS))
+    print("layout_picture: marked " + ", ".join(f"{len(marked[key])} {key}" for key, _, _ in MARKERS))
 
     # Number the slices at their ends
     # A band is narrower than a line of text, so even slices are numbered on
@@ -555,6 +558,8 @@ def main():
     entries += [("clock", "clock tree"), ("scan", "scan-enable tree"), ("unassigned", "unassigned gates"),
                 ("macro", "SRAM macros")]
     entries += [("marker crossing", CROSSING_LABEL)]
+    if marked["spares"]:
+        entries += [("marker spares", SPARE_LABEL)]
     shapes = {key: shape for key, pattern, shape in MARKERS}
     columns = 3
     column_width = (target.width() - 40 * pixel) / columns

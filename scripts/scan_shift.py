@@ -2,6 +2,7 @@
 # Scan shift check
 
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -520,7 +521,7 @@ def chain_role(cell):
     return None
 
 
-def trace_chains(netlist, library):
+def trace_chains(netlist, library, spares=None):
     kinds = {master: chain_role(library[master]) if master in library else None for master in netlist.masters()}
     loads = {}
     for index, (master, name, pins) in enumerate(netlist.instances):
@@ -585,8 +586,16 @@ def trace_chains(netlist, library):
         else:
             chains.append((chain, None, None, None))
             problems.append(f"chain {chain} {result}")
-    scan_flops = sum(1 for master, _, _ in netlist.instances if kinds[master] and kinds[master][0] == "flop")
-    return chains, problems, scan_flops, sum(1 for index in on_chain
+    # Leave the spare flops out of the count, and fail any that a chain takes
+    flop_indices = [index for index, (master, _, _) in enumerate(netlist.instances)
+                    if kinds[master] and kinds[master][0] == "flop"]
+    spare_indices = {index for index in flop_indices
+                     if spares and fnmatch.fnmatchcase(netlist.instances[index][1].lstrip("\\"), spares)}
+    chained_spares = sorted(netlist.instances[index][1].lstrip("\\") for index in spare_indices & on_chain)
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops are on a chain, such as {chained_spares[0]}")
+    scan_flops = len(flop_indices) - len(spare_indices)
+    return chains, problems, scan_flops, sum(1 for index in on_chain - spare_indices
                                              if kinds[netlist.instances[index][0]][0] == "flop")
 
 
@@ -622,6 +631,7 @@ def main():
     add_netlist_options(parser)
     parser.add_argument("--seed", type=int, default=1, help="seed of the shifted pattern")
     parser.add_argument("--minutes", type=float, default=30)
+    parser.add_argument("--spares", help="spare flops, which must stay off the chains (a pattern of instance names)")
     options = parser.parse_args()
 
     passed, failed = 0, 0
@@ -638,7 +648,7 @@ def main():
               f"in {time.monotonic() - start:.0f} s", flush=True)
 
         # Trace the chains
-        chains, problems, scan_flops, traced_flops = trace_chains(netlist, library)
+        chains, problems, scan_flops, traced_flops = trace_chains(netlist, library, options.spares)
         for problem in problems:
             print(f"FAIL  {problem}", flush=True)
         failed += len(problems)
