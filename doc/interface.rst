@@ -139,7 +139,9 @@ Registers
 ~~~~~~~~~
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
-Writes to read-only registers are ignored, and unused bits read 0.
+Writes to read-only registers are ignored, except that in release 1.4 a write
+to ``CODEWORDS`` clears the counters (see Clearing the counters). Unused bits
+read 0.
 
 ======= =============== ==== ============== =========================================================
 Address Name            Type Reset          Contents
@@ -149,14 +151,14 @@ Address Name            Type Reset          Contents
 0x02    ``OFFSET``      RW   0x1            bits 3:0, offset subtracted from check-message magnitudes
 0x03    ``MAX_ITER``    RW   0x10           bits 7:0, maximum iteration count
 0x04    ``GIVE_UP``     RW   0x4            bits 7:0, give-up window in iterations, 0 disables it
-0x08    ``CODEWORDS``   RO   0              decodes finished
+0x08    ``CODEWORDS``   RO   0              decodes finished, and in release 1.4 a write clears the counters
 0x09    ``FAILURES``    RO   0              decodes finished without converging
 0x0A    ``ITERATIONS``  RO   0              iterations run, summed over decodes
 0x0B    ``DEC_CYCLES``  RO   0              decode cycles, summed over decodes
 0x0C    ``LAST_STATUS`` RO   0              last decode: bits 7:0 iterations, 19:8 unsatisfied checks,
                                             20 converged, 21 gave up, 22 frame error
 0x0D    ``CORRECTED``   RO   0              last decode: bits 14:0 code bits changed by the decode
-0x0E    ``REVISION``    RO   0x00000101     release of the function, 0x101 for releases 1.1 and 1.2
+0x0E    ``REVISION``    RO   0x104 or 0x101 release of the function, 0x104 in release 1.4 and 0x101 in 1.1 to 1.3
 ======= =============== ==== ============== =========================================================
 
 The counters are 32 bits and wrap. A decode's cycles are counted from the
@@ -182,7 +184,10 @@ the ``stat_*`` outputs, and holds until the next decode stops.
 tell the releases apart by reading ``REVISION``. Release 1.2 is the 1,200 MHz
 grade of release 1.1, a layout of the same RTL for a ``clk`` of 833 ps, and
 ``REVISION`` reads 0x00000101 in it too. The two behave alike at every port,
-cycle for cycle, so no register tells them apart.
+cycle for cycle, so no register tells them apart. Release 1.3 is release 1.2
+laid out again with spare cells, with the same RTL, and reads 0x00000101 as
+well. Release 1.4 adds the clear of the counters, and ``REVISION`` reads
+0x00000104 in it.
 
 ``LLR_TABLE``, ``OFFSET``, ``MAX_ITER`` and ``GIVE_UP`` are copied into
 per-codeword registers when the first beat of a codeword is accepted. A write
@@ -196,6 +201,55 @@ again is decoded with the reset table (LLRs 7, 5, 3, 1, -1, -3, -5 and -7 for
 codes 0 to 7). A table of zeros would give every codeword the all-zero payload
 and mark it converged, since the all-zero word satisfies every check, so
 software must not write one.
+
+Clearing the counters
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 a write of any value to ``CODEWORDS`` (0x08) clears
+``CODEWORDS``, ``FAILURES``, ``ITERATIONS`` and ``DEC_CYCLES``. In releases
+1.0 to 1.3 the write is ignored. The value written does not matter, and the
+write is acknowledged like any other. ``CORRECTED``, ``LAST_STATUS``, the
+configuration registers, their per-codeword copies and the ``stat_*`` outputs
+are not changed by it. Use the clear to start a count, for example after
+changing the configuration, without a core reset, which would abandon the
+codeword in the block.
+
+The clear takes effect at the rising ``clk`` edge at which the core side
+performs the write. As for every access, this is the third rising ``clk`` edge
+after edge R, or the fourth when edge R falls in the synchronizer's window
+(see Access latency). The counters read 0 from just after that edge and then
+count the decodes that stop after it. A decode that stops at that same edge is
+not counted, because the clear wins over the update. The decode still updates
+``LAST_STATUS``, ``CORRECTED`` and the ``stat_*`` outputs at that edge. A
+decode that stops at an earlier edge is counted and cleared. A decode's stop
+edge is the edge at which it updates ``LAST_STATUS`` and the ``stat_*``
+outputs.
+
+A read of the counters followed by a clear is not atomic. A decode that stops
+after the read of ``CODEWORDS`` and before the clear is lost from the
+statistics. Four reads and a write take about 32 ``reg_clk`` cycles, about 154
+``clk`` cycles at 1.2 GHz, so at one codeword in about 5,500 cycles one such
+sample in 36 loses a decode. To take interval statistics, read the counters
+without clearing them and take the difference of two samples modulo 2\ :sup:`32`,
+as in releases 1.0 to 1.3. The wrap then does no harm as long as the samples
+are less than 2\ :sup:`32` decode cycles apart (about 3.5 s of decoding at
+1.2 GHz).
+
+A clear meets the resets by the rules of the section Resets, as any write
+does:
+
+* Core reset. The reset clears the counters itself. A clear raised while the
+  core is in reset is performed after it. A clear in flight when the reset
+  arrives is acknowledged once and performed after the reset or not at all.
+  The core side performs an access before the ``reg_ack`` that answers it
+  rises, so a decode that starts after the release is always counted.
+* Register-port reset. A clear that the core side has not seen when the
+  front end resets is not performed, and the counters keep counting. One that
+  it has performed is not performed again, unless the requester holds
+  ``reg_req`` high through the reset. The front end then takes it as a new
+  request from ``reg_clk`` edge B + 7 on, and the core side performs the clear
+  again. A decode that stops between the two clears is lost, as between a
+  read and a clear.
 
 Resets
 ------
@@ -282,6 +336,8 @@ Order of requests on one resource
   in the order of their handshakes.
 * A register write and a codeword's first beat in the same cycle: the copy
   takes the value before the write.
+* A clear of the counters and a decode's stop at the same ``clk`` edge
+  (release 1.4): the clear wins, and the decode is not counted.
 * The core reset and a stream beat: a beat taken at edge A + 1 or earlier
   belongs to the abandoned codeword, and no beat is taken after edge A + 1.
 * A core reset and a register-port reset together: each side resets, and the

@@ -23,6 +23,25 @@ commits after 39aa394 change only records and documents. Run r14,
 ``make signoff`` on a fresh clone of dc3a3c7, signed off both releases
 again.
 
+Release 1.4 (draft)
+-------------------
+
+Release 1.4 is not signed off yet, so it has no commit here. It adds a clear
+of the decode statistics, specified in the Lastovo-LDPC interface description
+(section Clearing the counters):
+
+* A write of any value to ``CODEWORDS`` (0x08), which releases 1.0 to 1.3
+  ignore, now clears ``CODEWORDS``, ``FAILURES``, ``ITERATIONS`` and
+  ``DEC_CYCLES``. A decode that stops at the edge of the clear is not counted.
+  Firmware can start a count with it without a core reset. Interval
+  statistics are still best taken as differences of the wrapping counters,
+  since a decode that stops between a read and a clear is lost.
+* ``REVISION`` reads 0x0000_0104.
+
+Nothing else changes at the ports. The change is made as a metal-only ECO on
+release 1.3, and its sources are held as patches in ``eco/metal/`` on those of
+release 1.1.
+
 Release 1.2
 -----------
 

@@ -63,14 +63,14 @@ def runs_of(design, lanes, periods):
     return runs
 
 
-def build_verilator(design, lanes, folder, jobs):
+def build_verilator(design, lanes, folder, jobs, optimize=1):
     files = design_files(design, lanes, folder) + bench_files(design)
     timescale = design["bench"].get("timescale", "1ns/1ps")
     argv = ["verilator", "--binary", "--timing", "--timescale", timescale,
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-TIMESCALEMOD",
             "--x-initial", "unique", "--x-assign", "unique",
             "-j", str(jobs), "--top-module", design["bench"]["top"],
-            "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+            "-MAKEFLAGS", f"OPT_FAST=-O{optimize} OPT_GLOBAL=-O{optimize}",
             "-Mdir", str(folder / "obj"), "-o", "bench", *map(str, files)]
     print(f"building the bench at {lanes} lanes in {folder.relative_to(ROOT)}", flush=True)
     start = time.monotonic()
@@ -139,6 +139,9 @@ def main():
     parser.add_argument("--period", type=float, action="append", default=[],
                         help="clk period in ns, in place of the design description's; may be repeated")
     parser.add_argument("--folder", help="build folder under build/tb, in place of SIMULATOR-LANES")
+    parser.add_argument("--quick-build", action="store_true",
+                        help="compile the bench without optimization, which builds about ten times faster and runs"
+                             " about seven times slower, for many builds with few runs each")
     options = parser.parse_args()
 
     design = read_design()
@@ -152,7 +155,7 @@ def main():
     elif options.no_build:
         command = [str(folder / "obj" / "bench")]
     else:
-        command = build_verilator(design, options.lanes, folder, options.jobs)
+        command = build_verilator(design, options.lanes, folder, options.jobs, 0 if options.quick_build else 1)
 
     # Pick the runs
     runs = runs_of(design, options.lanes, options.period)
