@@ -21,3 +21,13 @@ start = "build/spares/flow/final/lastovo.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
 reason = "release 1.4 adds the counter clear as a metal-only ECO on release 1.3, with spare cells only and new wiring on M1 to M5, so the base layers, the clock tree and the upper metal stay those of release 1.3"
+
+# Timing models of release 1.4, with sign-off's derates in their delay arcs; make metal-views holds
+# its abstract equal to release 1.0's
+[[rebuilt]]
+committed = "views/lastovo_1_4_ss.lib"
+built = "build/metal/views/lastovo_ss.lib"
+
+[[rebuilt]]
+committed = "views/lastovo_1_4_ff.lib"
+built = "build/metal/views/lastovo_ff.lib"
