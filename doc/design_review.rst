@@ -8,8 +8,9 @@ carries, and the test or run that covers it. The last column states the
 result where a run has been made, and says "not yet run" otherwise. Rows R12
 and R13 were found in a second reading of the plan and the requirements, made
 after the RTL was written, rows R14 to R17 in a reading of the plan for
-the 1,200 MHz grade, and rows R18 and R19 in a reading of the grade's
-sign-off runs.
+the 1,200 MHz grade, rows R18 and R19 in a reading of the grade's
+sign-off runs, and rows R20 to R23 in a reading of the plan for the spare
+cells of release 1.3 and the metal-only ECO of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +291,81 @@ sign-off runs.
        group keeps at least its margin of before, and the models' register
        port clock to output falls 226 ps below release 1.1's at SS. Adopted.
        At another placement seed the layout misses setup by 3.8 ps where the
-       one without the region passes (open).
+       one without the region passes, which row R22 follows up.
+   * - R20
+     - The frozen upper layers can't survive release 1.1's ECO stage. It
+       removes the wires of every touched net and routes the database again,
+       and the router then moves neighbouring wires and clock trunks
+       whatever their wire type, so a moved neighbour on M6 or M7 or a new
+       V6 fails ``frozen`` on ``layers``, and a moved clock wire shifts skew
+       where hold is met by 4 ps.
+     - high
+     - Route only the ECO's nets in a separate session from release 1.3's
+       DEF, with every other net held as special wiring and the ECO's nets
+       kept to M2 to M5, and splice their wiring into the patched DEF. Time
+       hold at FF before the splice is accepted.
+     - release 1.4's ECO stage (run r27): 15 spare cells, 46 nets routed
+       with 60,106 held as special wiring, 346 um of new wire on M2 to M5,
+       every other net byte-equal in the spliced DEF, hold at FF +5.3 ps as
+       before. The partial sign-off run passes ``frozen`` with
+       ``base_layers``, ``clock_tree`` and ``layers`` M6 to M9 and V6 to V8.
+       The router's top layer stays M7, with the ECO's nets held to M5 by
+       their routing range, and nine wire ends of kept branches stay open
+       (run r27).
+   * - R21
+     - A read of the counters followed by a clear is not atomic. Four reads
+       and a write take about 32 ``reg_clk`` cycles, about 154 ``clk``
+       cycles at 1.2 GHz, so about one sample in 36 loses a decode that
+       stops between the read of ``CODEWORDS`` and the clear. A
+       register-port reset during the clear's handshake can make the core
+       side perform it again later, with the same effect.
+     - medium
+     - The interface description (Clearing the counters) states the loss,
+       keeps interval statistics as differences of the wrapping counters,
+       and gives the clear as the start of a count. The clear wins over a
+       decode that stops at its edge, since the other outcome needs a gate
+       on each of the 128 adder inputs.
+     - release 1.4's bench: clears while idle, during load, decode and
+       unload, one edge before, at and after a stop (5 of 7 probe clears
+       at the stop's edge), in every phase of a register-port reset, with
+       ``reg_req`` held through one while a decode stops between the two
+       clears (that decode is lost), across core resets, and as the first
+       access after each reset. All twelve runs pass at 833 ps and 1.0 ns.
+       Sign-off coverage is 630 of 630 lines and 270 of 270 branches,
+       mutants 29 of 30 and 16 of 20, and ``scripts/line_mutants.py``
+       catches all 13 mutants of the patch's own lines. Not yet run on a
+       netlist of release 1.4.
+   * - R22
+     - The three-seed bar of release 1.3 is failed by the layout it starts
+       from. Run r22 gives setup and hold at seeds 1, 2 and 3 of +28.4/+5.2,
+       +35.8/+5.3 and -3.8/-1.2 ps, and release 1.3 changes nothing on the
+       failing path from ``out_ready`` into ``u_unload``, while its clusters
+       add cells in that corner.
+     - medium
+     - Seeds 1, 2 and 3, judged at the router's final report. Find and fix
+       the cause of the seed-3 miss before the base is laid out; a seed that
+       still misses leads to a layout change at its cause, and after three
+       well-founded attempts the miss is listed with its figures.
+     - run r25: the router's sessions counted the SRAM clock pins among the
+       registers, because the kit's SRAM views lack ``is_macro_cell``, and at
+       seed 3 chose an SRAM clock pin three buffer levels early as the port
+       budgets' reference. Marked run-time views give +32.8/+5.4 ps at seed 3
+       and leave seed 1's DEF byte-equal. Release 1.3 reads them and meets
+       setup and hold at seeds 1, 2 and 3 (+21.6/+5.3, +34.5/+2.3 and
+       +3.8/+5.3 ps, run r26).
+   * - R23
+     - The spare cluster named cells that the kit lacks or the flow bars:
+       ASAP7 has no MUX2, its hold buffers and smallest logic drives are
+       ``xp`` cells, which the flow's ``DONT_USE_CELLS`` bars, and a
+       ``dont_touch`` spare flip-flop stops the tree builder.
+     - low
+     - An AO22 as the multiplexer, a BUFx2 as the hold spare, x1 drives (x2
+       for AND2 and OR2, whose x1 is an ``xp`` cell), ``dont_touch`` on the
+       spare gates, and the flip-flops left free until the tree is built.
+     - release 1.3's spare report by cell type and cluster (run r26): 32
+       clusters of 18 cells, 576 cells, every register of the units that
+       take ECOs within 15.6 um of a cluster. The spare flip-flops are set
+       ``dont_touch`` after the tree, since repair swapped them to RVT.
 
 Mutants that no port sequence shows
 -----------------------------------

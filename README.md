@@ -308,9 +308,14 @@ Other targets:
 | `make grade-place`, `make grade-final`, `make grade-check`, `make grade-early` | the 1,200 MHz grade's layout through placement or to GDS, its placement checks and early sign-off run |
 | `make grade-views`, `make grade-picture` | the grade's views in `build/grade/views/`, with the abstract held equal to 1.0's, and its picture |
 | `make grade-budgets` | release 1.0's database timed at the grade's constraints, with the paths split into cell and wire delay |
-| `make signoff` | all three layouts and their views, a whole sign-off run of each configuration side by side and the project's own checks on each layout |
-| `make release` | release 1.2: the grade's sign-off run with the release bars, its own checks and views |
-| `make release-1.1`, `make release-1.0` | the same for releases 1.1 and 1.0 |
+| `make spares-place`, `make spares-final` | release 1.3, the grade with spare cells, laid out through placement or to GDS, with the list of spare cells `spares.csv` beside the DEF |
+| `make spares-check`, `make spares-check-final` | the floorplan, scan, slice, synchronizer and spare checks on release 1.3's placed or final layout |
+| `make spares-early`, `make spares-views`, `make spares-signoff` | release 1.3's early sign-off run, its views in `build/spares/views/` with the abstract held equal to 1.0's, and its whole sign-off run with the project's own checks |
+| `make metal-source`, `make metal-bench`, `make metal-line-mutants` | release 1.4's patched copy in `build/metal/src`, its bench at 833 ps and 1.0 ns, and the mutants of the RTL patch's own lines |
+| `make metal-synth`, `make metal-equiv`, `make metal-eco`, `make metal-final`, `make metal-views` | release 1.4's resynthesis and proofs, the metal-only ECO on release 1.3's layout, its GDS and timing, and its views |
+| `make signoff` | all five layouts and their views, a whole sign-off run of each configuration, three at a time, and the project's own checks on each layout |
+| `make release` | release 1.3: its sign-off run with the release bars, its own checks and views |
+| `make release-1.4`, `make release-1.2`, `make release-1.1`, `make release-1.0` | the same for releases 1.4, 1.2, 1.1 and 1.0 |
 
 Build products go to `build/`, which can be a link to a cache folder.
 
@@ -331,6 +336,7 @@ live in `tools/`.
 | `doc/` | specification, interface, integration notes, release notes, design review, layout picture |
 | `eco/` | release 1.1 as patches against the frozen sources, the ECO's make include and its guide |
 | `grade/` | the make include of the 1,200 MHz grade |
+| `spares/` | the make include of release 1.3, the grade with spare cells |
 | `sim/` | the circuit simulation deck of the synchronizer flip-flops |
 | `rtl/` | SystemVerilog RTL, one module per file, and the generated code and schedule packages |
 | `model/` | bit-exact reference model and the generated tables |
