@@ -83,7 +83,7 @@ METAL_SPLICE = $(PYTHON) scripts/splice_def.py --start $(SPARES_DEF) --keep-held
 INPUTS_metal_eco = $(SPARES_DEF) $(METAL_ECO) flow/metal_route.tcl flow/metal_readback.tcl \
   scripts/splice_def.py scripts/check_splice.py scripts/def_pin_order.py
 
-$(METAL_ROUTE)/inputs.sha: FORCE
+$(METAL_ROUTE)/inputs.sha: spares-final FORCE
 	$(call metal_stamp,$(INPUTS_metal_eco),"$(PNR_EXE)" "threads=$(METAL_THREADS)" "top=$(METAL_TOP_LAYER)" \
 	  "held=$(METAL_HELD_LAYERS)" "reroute=$(METAL_REROUTE)")
 

@@ -111,7 +111,7 @@ spares-views: $(GRADE_SYNTH)/lastovo.v $(SPARES_BUILD)/placement.txt $(SPARES_MA
 	fi
 
 # Whole sign-off of release 1.3 and the project's own checks on its layout
-spares-signoff: spares-final grade-design
+spares-signoff: final spares-final spares-views grade-design
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
@@ -133,7 +133,7 @@ spares-picture: spares-final
 # Release 1.3: the sign-off run with the release bars, its own checks and views
 .PHONY: spares-release
 
-spares-release: spares-final spares-views grade-design
+spares-release: final spares-final spares-views grade-design
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo_spares.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
