@@ -314,8 +314,8 @@ Other targets:
 | `make metal-source`, `make metal-bench`, `make metal-line-mutants` | release 1.4's patched copy in `build/metal/src`, its bench at 833 ps and 1.0 ns, and the mutants of the RTL patch's own lines |
 | `make metal-synth`, `make metal-equiv`, `make metal-eco`, `make metal-final`, `make metal-views` | release 1.4's resynthesis and proofs, the metal-only ECO on release 1.3's layout, its GDS and timing, and its views |
 | `make signoff` | all five layouts and their views, a whole sign-off run of each configuration, three at a time, and the project's own checks on each layout |
-| `make release` | release 1.3: its sign-off run with the release bars, its own checks and views |
-| `make release-1.4`, `make release-1.2`, `make release-1.1`, `make release-1.0` | the same for releases 1.4, 1.2, 1.1 and 1.0 |
+| `make release` | release 1.4: its sign-off run with the release bars, its own checks and views |
+| `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | the same for releases 1.3, 1.2, 1.1 and 1.0 |
 
 Build products go to `build/`, which can be a link to a cache folder.
 
