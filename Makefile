@@ -81,7 +81,7 @@ ci: test-model function-signoff bench-lanes8 synth equiv place report check earl
 # SIGNOFF_ARGS may add --record.
 SIGNOFF_SHARE ?= 4
 
-signoff: all views eco-views grade-views spares-views metal-views grade-design metal-design
+signoff: all views eco-views grade-views spares-views metal-synth metal-views grade-design metal-design
 	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 \
 	  SIGNOFF_CORES=$(SIGNOFF_SHARE)
 

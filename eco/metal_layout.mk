@@ -194,11 +194,14 @@ metal-check-final: $(METAL_FINAL)/done
 	$(PYTHON) scripts/check_vt.py --def $(METAL_FINAL)/lastovo.def
 
 # The project's own checks on the ECO's layout, the scan and reset ones from its patched copy
+# The sign-off command compares the layout with the resynthesized netlist, which metal-equiv proves
+# equal to the patched RTL and to the edited netlist.
 METAL_CHECK_ENV = $(ECO_CHECK_ENV) CHECKS_BUILD=$(METAL_SRC)/build/checks_metal
 
 metal-own-checks: $(METAL_ROUTE)/lastovo_checks.v $(METAL_SRC)/done
 	status=0; \
 	$(MAKE) --no-print-directory metal-check-final || status=1; \
+	$(MAKE) --no-print-directory metal-equiv || status=1; \
 	(cd $(METAL_SRC) && $(METAL_CHECK_ENV) $(PYTHON) scripts/scan_shift.py --platform $(PLATFORM_DIR) \
 	  --netlist $(METAL_ROUTE)/lastovo_checks.v --spares 'spare_*') || status=1; \
 	(cd $(METAL_SRC) && $(METAL_CHECK_ENV) $(PYTHON) scripts/reset_x.py --platform $(PLATFORM_DIR) \
@@ -206,14 +209,14 @@ metal-own-checks: $(METAL_ROUTE)/lastovo_checks.v $(METAL_SRC)/done
 	exit $$status
 
 # Whole sign-off of release 1.4 and the project's own checks on its layout
-metal-signoff: metal-final metal-views metal-design
+metal-signoff: metal-synth metal-final metal-views metal-design
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 # Release 1.4: the ECO's sign-off run with the release bars, its own checks and views
-metal-release: metal-final metal-views metal-design
+metal-release: metal-synth metal-final metal-views metal-design
 	status=0; \
 	$(SIGNOFF) run signoff/lastovo_metal.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
