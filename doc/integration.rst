@@ -17,6 +17,20 @@ The views described here are those of layout run r09, which their headers
 name. The whole sign-off run r09, from a clean checkout, gave ``SIGNOFF PASS``. Figures that
 rest on the macros' typical-only models are marked as estimates.
 
+Release 1.4, the counter clear
+------------------------------
+
+Release 1.4 is release 1.3 with a metal-only change: a write of any value to
+``CODEWORDS`` (0x08) clears the four decode counters, and ``REVISION`` reads
+0x0000_0104 (interface description, section Clearing the counters). Software
+that wrote 0x08 before, which was ignored, now clears the counters. The
+ports, pins, pin order, outline, abstract and base layers are those of
+release 1.3, so only the masks of M1 to M5 and V1 to V5 differ, and the
+block replaces release 1.3 in place. Its views are built by ``make
+metal-views`` into ``build/metal/views/``, and its timing models are
+committed as ``views/lastovo_1_4_ss.lib`` and ``views/lastovo_1_4_ff.lib``.
+Their arcs lie within 9.2 ps of release 1.3's (run r27).
+
 Release 1.3, spare cells
 ------------------------
 
@@ -51,6 +65,16 @@ only 64 clock sinks inside the block. A metal ECO of the block is made on
 the block's own layout and delivered as a new release with its own views.
 You need the list only to plan or review such a change, for example to see
 which clusters stand near the register file.
+
+The timing models of release 1.3 (``views/lastovo_1_3_ss.lib`` and
+``views/lastovo_1_3_ff.lib``) differ from those of releases 1.0 to 1.2 in one
+way that your flow must allow for: their clock-to-output arcs carry the
+block's 5% derate, late at SS and early at FF, and their longest and shortest
+clock latencies carry the late and the early derate. Do not derate the
+block's arcs again at the top. Against release 1.2's models, the stream,
+handshake and status outputs' clock to output grows by up to 92 ps at SS, of
+which about 24 ps is the derate and the rest the new clock tree, and the
+stream inputs' setup requirement falls by up to 112 ps (run r26).
 
 Release 1.2, the 1,200 MHz grade
 --------------------------------

@@ -837,3 +837,18 @@ macro is tapped. In the same layout no macro input then missed hold before
 repair, and it had 968 hold buffers in place of 3,019. Where the tap nets are
 driven by BUFx12f already, as at most seeds, the step changes nothing. The
 grade's own step, which releases 1.0 to 1.2 use, is unchanged.
+
+SRAM views
+~~~~~~~~~~
+
+The port budgets count from the clock arrival of the register nearest the
+mean of all registers, and the layout's timing sessions choose that register
+again each time they read the constraints after the tree is built. The kit's
+SRAM Liberty has no ``is_macro_cell`` attribute, so those sessions took the
+SRAM clock pins for registers, and at one placement seed of the grade they
+chose an SRAM's clock, three buffer levels ahead of the registers, as the
+reference. Hold repair then padded the input ports, and setup missed at
+sign-off, which takes a register. Release 1.3 lays out with run-time copies
+of the two SRAM views that add the attribute (``spares/spares.mk``), so that
+the layout times the ports as sign-off does. With them it meets setup and
+hold at 833 ps at placement seeds 1, 2 and 3 (runs r25 and r26).

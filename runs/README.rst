@@ -201,3 +201,27 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082, 9,156 and 9,245
+   * - `r25 <r25_seed_three.rst>`_
+     - the grade at placement seeds 1, 2 and 3 with the kit's and with marked SRAM views; the seed-3 miss came from an SRAM clock pin chosen as the port reference
+     - +32.8 at seed 3 with marked views (router, final), +13.5 without
+     - 0
+     - +5.4 at seed 3 with marked views, -1.2 without
+     - 0
+     - not run
+     - 9,245 at seed 1 (56,500 cells)
+   * - `r26 <r26_release_1_3_layout.rst>`_
+     - release 1.3, 32 spare clusters after global placement, the tap buffers sized up, seeds 1, 2 and 3
+     - +21.6, +34.5 and +3.8 (router, final); +24.1 (sign-off, seed 1)
+     - 0
+     - +5.3, +2.3 and +5.3 (router, final); +3.98 (sign-off, seed 1)
+     - 0
+     - 0 (sign-off routing check)
+     - 9,468 at seed 1 (57,123 cells, 576 spare)
+   * - `r27 <r27_release_1_4_eco.rst>`_
+     - release 1.4, the counter clear wired by hand with 15 spare cells on release 1.3's layout, 46 nets routed on M2 to M5 and spliced
+     - +21.6 (router, final), as release 1.3
+     - 0
+     - +5.3 (router, final), as release 1.3
+     - 0
+     - 9 open wire ends of kept branches (router's checker); sign-off routing passes
+     - as release 1.3
