@@ -45,19 +45,27 @@ lastovo_metal,bench_iteration_cycles,1085
 lastovo_metal,cell_area_um2,9353.17
 lastovo_metal,core_area_um2,51268.1
 lastovo_metal,die_area_um2,53366.4
+lastovo_metal,excepted_endpoints,1000
+lastovo_metal,exceptions,34
 lastovo_metal,hold_slack_ns,0.003978
+lastovo_metal,max_delays_ns,4.833
 lastovo_metal,period_ns,0.833
 lastovo_metal,power_mw,104.28
 lastovo_metal,setup_slack_ns,0.024136
 lastovo_metal,synth_cells,50196
+lastovo_metal,timed_endpoints,62822
 lastovo_metal,wire_length_um,857301
 lastovo_spares,bench_iteration_cycles,1085
 lastovo_spares,cell_area_um2,9353.17
 lastovo_spares,core_area_um2,51268.1
 lastovo_spares,die_area_um2,53366.4
+lastovo_spares,excepted_endpoints,488
+lastovo_spares,exceptions,34
 lastovo_spares,hold_slack_ns,0.003978
+lastovo_spares,max_delays_ns,4.833
 lastovo_spares,period_ns,0.833
 lastovo_spares,power_mw,104.3
 lastovo_spares,setup_slack_ns,0.024136
 lastovo_spares,synth_cells,50149
+lastovo_spares,timed_endpoints,62822
 lastovo_spares,wire_length_um,856955
