@@ -115,13 +115,13 @@ signoff-1.4:
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
-# Release 1.3: the base with spare cells, its sign-off run with the release bars, own checks and views
-release: release-1.3
-
-release-1.3: spares-release
-
 # Release 1.4: the metal-only ECO on release 1.3, its sign-off run with the release bars, own checks and views
+release: release-1.4
+
 release-1.4: metal-release
+
+# Release 1.3: the base with spare cells, its sign-off run with the release bars, own checks and views
+release-1.3: spares-release
 
 # Release 1.2: the 1,200 MHz grade's sign-off run with the release bars, its own checks and views
 release-1.2: grade-release
