@@ -9,8 +9,12 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.2     e285682           ``make release``             r22, r23, r24        the commit that
-                                                                            adds run r24
+1.4     5092ccb           ``make release``             r27, r29             the commit that
+                                                                            adds run r29
+1.3     3273bce           ``make release-1.3`` (at     r26, r28             the commit that
+                          3273bce: ``make release``)                        adds run r29
+1.2     e285682           ``make release-1.2`` (at     r22, r23, r24        the commit that
+                          e285682: ``make release``)                        adds run r24
 1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20,  the commit that
                           39aa394: ``make release``)   r24                  adds run r14
 1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r20,  ec4cccb
@@ -23,12 +27,11 @@ commits after 39aa394 change only records and documents. Run r14,
 ``make signoff`` on a fresh clone of dc3a3c7, signed off both releases
 again.
 
-Release 1.4 (draft)
--------------------
+Release 1.4
+-----------
 
-Release 1.4 is not signed off yet, so it has no commit here. It adds a clear
-of the decode statistics, specified in the Lastovo-LDPC interface description
-(section Clearing the counters):
+Release 1.4 adds a clear of the decode statistics, specified in the
+Lastovo-LDPC interface description (section Clearing the counters):
 
 * A write of any value to ``CODEWORDS`` (0x08), which releases 1.0 to 1.3
   ignore, now clears ``CODEWORDS``, ``FAILURES``, ``ITERATIONS`` and
@@ -39,8 +42,24 @@ of the decode statistics, specified in the Lastovo-LDPC interface description
 * ``REVISION`` reads 0x0000_0104.
 
 Nothing else changes at the ports. The change is made as a metal-only ECO on
-release 1.3, and its sources are held as patches in ``eco/metal/`` on those of
-release 1.1.
+release 1.3 with 15 of its spare cells, so only the masks of M1 to M5 and V1
+to V5 differ, and its sources are held as patches in ``eco/metal/`` on those
+of release 1.1 (run r27). Release 1.4 is signed off at commit 5092ccb:
+its release-bar sign-off run, within ``make signoff SIGNOFF_ARGS=--release`` on a
+fresh clone (run r30), had not ended when this was written.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again with 32 clusters of spare cells,
+so that later fixes can be made in metal alone. Its RTL, function,
+constraints, outline, pins, pin order and abstract are release 1.2's, and
+``REVISION`` reads 0x0000_0101, so it replaces release 1.2 in place. Its
+timing models carry sign-off's derates in their delay arcs, which those of
+releases 1.0 to 1.2 lack; the integration notes (section Release 1.3) say what
+that means at the top. Release 1.3 is signed off at commit 3273bce:
+run r28, ``make release`` on a fresh clone of that commit, had not ended
+when this was written.
 
 Release 1.2
 -----------

@@ -10,19 +10,69 @@ checks to stop at zero or give up when the count stops falling. The block
 datapath registers placed in 16 lane slices, and in a 1,200 MHz grade laid
 out again in the same outline.
 
-![Layout of the 1,200 MHz grade by unit and slice, run r22](doc/layout_1_2.png)
+![Layout of release 1.3 by unit and slice, with its spare clusters, run r26](doc/layout_1_3.png)
 
-The picture shows the layout of the 1,200 MHz grade (run
-[r22](runs/r22_register_port_region.rst)) with its wires left out: the ten
-macros, the 16 lane slices between the macro rows, the units around them, the
-core reset synchronizer (red) in the stream corner at the south east, and the
-register port's front end at its pins in the south west.
+The picture shows the layout of release 1.3, the 1,200 MHz grade with spare
+cells (run [r26](runs/r26_release_1_3_layout.rst)), with its wires left out:
+the ten macros, the 16 lane slices between the macro rows, the units around
+them, the 32 spare clusters (blue squares), the core reset synchronizer (red)
+in the stream corner at the south east, and the register port's front end at
+its pins in the south west. Release 1.4 has the same cells in the same
+places. The grade's own picture is `doc/layout_1_2.png`.
 
 ## Releases
 
 Each release is named by the commit that was signed off; the release notes
 (`doc/release_notes.rst`) list them with the runs that signed them off. The
 repository carries no tags, so use the commit.
+
+### Release 1.4, the counter clear as a metal-only ECO
+
+Release 1.4 adds one function to release 1.3: a write of any value to
+`CODEWORDS` (0x08) clears `CODEWORDS`, `FAILURES`, `ITERATIONS` and
+`DEC_CYCLES` at the `clk` edge at which the core side performs it, and wins
+over a decode that stops at that edge. `REVISION` reads 0x0000_0104. Writes
+to 0x08 were ignored before. The interface description (Clearing the
+counters) gives the edge, the resets and why interval statistics stay
+differences of the wrapping counters. The RTL, bench, model, generator and
+case changes are patches in `eco/metal/`, applied by `make metal-source` to a
+copy on top of release 1.1's (`build/metal/src`).
+
+The change is made by hand on release 1.3's routed netlist with 15 spare
+cells (`flow/metal_eco.tcl`), and only metal changes: a session from release
+1.3's DEF routes the 46 changed nets on M2 to M5 with every other net held,
+and their wiring is spliced into the DEF (`make metal-eco`). The edited
+netlist proves equal to the resynthesized patched RTL, hold and setup at 833
+ps are those of release 1.3, and the views keep release 1.0's abstract
+([r27](runs/r27_release_1_4_eco.rst)). Configuration `lastovo_metal` holds
+ports, pins, pin order, outline, clock tree and base layers against release
+1.3's routed layout, and the layers M6 to M9 and V6 to V8.
+
+Release 1.4's release-bar run is part of `make signoff SIGNOFF_ARGS=--release`
+on a clean checkout of 247e63d (run [r30](runs/r30_signoff_five_releases.rst));
+earlier `make release` runs at 3a11113 and 5092ccb passed every check but
+`record` ([r29](runs/r29_release_1_4.rst)). That run had not ended when this was written.
+
+### Release 1.3, the base with spare cells
+
+Release 1.3 is the 1,200 MHz grade laid out again with 32 clusters of 18
+spare cells (576 cells, 1% of the block's cells), so that a later fix changes
+only metal masks. It has release 1.2's RTL, netlist, constraints, outline,
+pins, pin order and abstract, and `REVISION` reads 0x0000_0101 in it. `make
+spares-final` lays it out with `flow/config_spares.mk`; the clusters are
+inserted after global placement near the registers of the units that take
+ECOs, every such register within 20 um of one (`make spares-check-final`,
+`scripts/check_spares.py`). `doc/plan.rst` (Spare cells) gives the plan and
+`doc/integration.rst` the spare list that a chip team gets. The layout reads
+the SRAM views marked as macros, which fixes the grade's miss at placement
+seed 3 at its cause ([r25](runs/r25_seed_three.rst)), and meets setup and
+hold at 833 ps at seeds 1, 2 and 3 ([r26](runs/r26_release_1_3_layout.rst)).
+Its timing models carry sign-off's derates in their delay arcs, which the
+models of releases 1.0 to 1.2 lack.
+
+Release 1.3 is signed off by `make release` on a clean checkout of f776a5b
+([r28](runs/r28_release_1_3.rst)); earlier runs at 443b6c6 and 3273bce passed
+every check but `record`. That run had not ended when this was written.
 
 ### Release 1.2, the 1,200 MHz grade
 
@@ -184,6 +234,25 @@ e285682, against release 1.1 of run [r14](runs/r14_signoff_both_releases.rst)):
 | Power | none given | 104.1 mW in the sustained workload (estimate; release 1.1: 90.5 mW) |
 | Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars from a clean checkout, own checks pass ([r23](runs/r23_release_1_2.rst)) |
 
+Releases 1.3 and 1.4 change these figures against the grade (runs
+[r26](runs/r26_release_1_3_layout.rst), [r27](runs/r27_release_1_4_eco.rst),
+[r28](runs/r28_release_1_3.rst) and [r29](runs/r29_release_1_4.rst), from
+the sign-off runs of the clean checkouts of 3273bce and 5092ccb):
+
+| Target | Specification | Release 1.3 | Release 1.4 |
+|---|---|---|---|
+| Core clock | 833 ps at SS, 30 ps uncertainty, 5% OCV | setup WNS +24.1 ps, TNS 0 | +24.1 ps, TNS 0 |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +4.0 ps | +4.0 ps |
+| Placement seeds | setup and hold met at seeds 1, 2 and 3 (router's final report) | +21.6/+5.3, +34.5/+2.3, +3.8/+5.3 ps | the layout of release 1.3 |
+| Spares | about 1% of cells, every ECO-unit register within about 20 um of a cluster | 576 cells in 32 clusters (1.01%), farthest register 15.6 um | 15 spares used, 561 left |
+| Metal-only change | only M1 to M5 and V1 to V5 change | none | no cell added, removed, resized or moved; 46 nets rerouted; M6 to M9, V6 to V8, clock tree and base layers held |
+| Iteration time | at most 1,152 cycles | 1,085 cycles | 1,085 cycles |
+| Size | about 50,000 cells, at most 100,000 | 50,149 after synthesis, 57,123 placed | 50,196 resynthesized, 57,123 placed |
+| Outline, pins, abstract | release 1.0's | equal | equal |
+| SLVT share | at most 32% of cells | 10.5% | 10.5% |
+| Testbench at 833 ps | every run passes | 12 runs, 24 gate-level runs; 630/630 lines, 270/270 branches; mutants 29/30, 16/20 | 12 runs with the clear checks, 24 gate-level runs; the same coverage and mutants; 13 of 13 line mutants |
+| Power | none given | 104.3 mW (estimate) | 104.3 mW (estimate) |
+
 ## What is closed and what is open
 
 The RTL was frozen at commit 5001e5b and changed after that for two faults of
@@ -219,7 +288,15 @@ bars from a clean checkout, the project's own checks on it, its views and
 committed models, the readable picture, and the integration notes on how its
 port timing differs from release 1.1's. The testbench runs at any `clk`
 period and walks `reg_clk`'s phase against `clk`, with the latency ranges of
-the interface description checked (review row R18).
+the interface description checked (review row R18). For release 1.3: the
+cause of the grade's seed-3 miss and its fix (row R22, run r25), the spare
+plan in the specification and the integration notes, the spare insertion by
+query with its check (row R23), the layout at seeds 1, 2 and 3, the views with
+the derates in the models' arcs, and the picture with the clusters (run r26).
+For release 1.4: the specification of the clear (row R21), the patches with
+the bench's clear checks, coverage, mutants and the line mutants, the netlist
+change by hand on spares with the routing of its nets alone and the splice
+(row R20), the proofs and the views (run r27).
 
 Open:
 
@@ -230,7 +307,8 @@ Open:
   0.46 it misses 59, against 0 and 8.
 * Power, IR drop and the timing of macro paths are estimates, because the
   SRAM macros have typical-only timing views. The timing models' clock to
-  output arcs carry no derate. No chip-level run has used the views yet.
+  output arcs of releases 1.0 to 1.2 carry no derate; those of releases 1.3
+  and 1.4 do. No chip-level run has used the views yet.
 * Hold at FF is met by 3.0 ps, at a stream input port. In the timing
   models, which take the ports as driven with no delay, hold at the stream
   data inputs misses by up to 8.1 ps at FF; with the specification's port
@@ -251,7 +329,7 @@ Open:
 * Release 1.2: hold is met by 4.0 ps. The register port region met every bar
   at the flow's placement seed, but with another seed the layout missed setup
   by 3.8 ps on the handshake path from `out_ready`, where the layout without
-  the region kept +34.8 ps, and the cause was not found (run r22). The stream
+  the region kept +34.8 ps; run r25 found the cause, which release 1.3 fixes. The stream
   inputs' setup requirement at SS grows by up to 113 ps against release 1.1
   in the models, inside the stream budget (integration notes). Power rises to
   104.1 mW (estimate).
@@ -261,6 +339,31 @@ Open:
   caught (run r21). The bench's own timing is ideal: the 50 ps window stands
   for the synchronizers' setup and hold, and zero-delay simulation never
   resolves a sample late.
+* Release 1.3: at placement seed 3 setup is met by only 3.8 ps at the
+  router's final report, on the handshake path from `out_ready`, whose
+  register takes its clock 39 ps before the reference at SS; the sign-off
+  command ran at the flow's seed only. The tree step of release 1.3
+  (`flow/spares_cts_post.tcl`) is a copy of the grade's with two changes,
+  because the grade's must stay as it is, and the spare flip-flops'
+  `dont_touch` is not in the DEF, so no check of the project reads it.
+  Release 1.2 keeps the kit's SRAM views and so its seed-3 miss; its layout at
+  the flow's seed is not affected (run r25).
+* Release 1.4: the netlist change names repair buffers and nets of release
+  1.3's layout at the flow's seed (DEF 046ee125304e), so another layout of
+  release 1.3 needs its pin lists derived again; the stage stops on a cell or
+  pin that is missing. The router's top layer stays M7 and the changed nets
+  are held to M2 to M5 by their routing range, because with M5 as the top
+  layer the router removed their M6 wire. Nine wire ends of two nets' kept
+  branches stay open. The timing models move by up to 9.2 ps against release
+  1.3's with equal layout timing, for a cause not found. The edited netlist is
+  proved against the resynthesized one, since a proof against the RTL gave no
+  answer (the sign-off command's own equivalence check compares it with the
+  resynthesized netlist too). All 13 line mutants die in the `registers` run,
+  so no mutant shows that the reset and first-access clear checks catch a
+  fault. The bench runner's `--quick-build` option (an unoptimized Verilator
+  build) is not in the testbench guide's option table, which is locked.
+* CI runs release 1.4's bench at 833 ps and release 1.3's flow through
+  placement in place of release 1.2's, which only `make signoff` runs now.
 * Release 1.2: the SLVT estimate of review row R16 (run r15) was made while
   the first layout of the grade ran, not before it. The synchronizer MTBF
   assumes abutted flip-flops with 1 fF of wire; the grade's own QN nets were
@@ -277,13 +380,16 @@ bench, coverage and mutant checks, the bench at 8 lanes, synthesis, the equivale
 proof, the layout through detailed placement with the placement and supply
 checks, the floorplan, scan and slice checks, the early sign-off run on
 the placed design, the lock, design and bench checks of the release 1.1
-configuration on the patched copy, and for the 1,200 MHz grade its synthesis,
-equivalence proof, layout through detailed placement with the floorplan,
-scan, slice and synchronizer checks, its early sign-off run, and the
-sign-off command's lock, design and bench checks of the grade, which run the
-bench at 833 ps. It took 22 minutes on 15 cores from a fresh clone of
-eb8543c, with an empty HOME, while a sign-off run of four jobs shared the
-machine. CI runs it through
+configuration on the patched copy, the equivalence proof of the 1,200 MHz
+grade's netlist, release 1.3's layout of that netlist through detailed
+placement with its spares and the floorplan, scan, slice, synchronizer and
+spare checks, release 1.3's early sign-off run, and release 1.4's model tests
+and the sign-off command's lock, design and bench checks of its patched copy,
+which run the bench at 833 ps. Release 1.2's own layout and its bench at 833
+ps run only in `make signoff` now, since release 1.3 runs the same flow with
+the spares added and release 1.4's bench runs release 1.2's with the clear
+checks added. It took 18 minutes on 15 cores from a fresh clone of 3a11113,
+with an empty HOME, while two release runs shared the machine. CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
@@ -292,7 +398,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the layouts of releases 1.0, 1.1 and 1.2 to GDS, the placed-timing reports, the pictures and the placement checks |
+| `make` | the layouts of releases 1.0 to 1.4 to GDS, the placed-timing reports, the pictures and the placement checks |
 | `make gen` | regenerates the code tables, the schedule and the test cases |
 | `make frame-errors` | the model's frame error rate against full min-sum (outside CI, about a minute) |
 | `make bench`, `make bench-lanes8`, `make bench-four-state` | the testbench in the two-state and four-state simulators |
@@ -334,7 +440,7 @@ live in `tools/`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, release notes, design review, layout picture |
-| `eco/` | release 1.1 as patches against the frozen sources, the ECO's make include and its guide |
+| `eco/` | release 1.1 as patches against the frozen sources, release 1.4 as patches on top of them in `eco/metal/`, the make includes of both ECOs and their guide |
 | `grade/` | the make include of the 1,200 MHz grade |
 | `spares/` | the make include of release 1.3, the grade with spare cells |
 | `sim/` | the circuit simulation deck of the synchronizer flip-flops |
