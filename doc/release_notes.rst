@@ -58,8 +58,9 @@ constraints, outline, pins, pin order and abstract are release 1.2's, and
 timing models carry sign-off's derates in their delay arcs, which those of
 releases 1.0 to 1.2 lack; the integration notes (section Release 1.3) say what
 that means at the top. Release 1.3 is signed off at commit 3273bce:
-run r28, ``make release`` on a fresh clone of that commit, had not ended
-when this was written.
+run r28, ``make release`` on a fresh clone of that commit with an empty
+build folder, gave ``SIGNOFF PASS`` with the release bars, and every own
+check passed.
 
 Release 1.2
 -----------

@@ -19,7 +19,9 @@ Commit       Result
              the file, since the run that wrote the rows (``--only
              size,placement,routing,power,slack,bench,goals,record --record``) had
              not timed the constraints. Own checks passed. 48 minutes.
-f776a5b      still running when this record was written
+f776a5b      ``SIGNOFF PASS lastovo_spares: 31 passed; not applicable: antenna, levels,
+             faults``, with the release bars and nothing pending; every own check
+             passed and the views were built. 67 minutes, beside run r30.
 ============ ========================================================================
 
 Commit 247e63d added the four figures, written by ``--only
@@ -42,7 +44,7 @@ The attempt at 3273bce gave, apart from ``record``:
       setup_slack_ns=0.024136 hold_slack_ns=0.003978 timed_endpoints=62822 exceptions=34
       excepted_endpoints=488 max_delays_ns=4.833
 
-The own checks passed on the first two attempts: the floorplan, pin, macro, scan,
+The own checks passed on all three attempts: the floorplan, pin, macro, scan,
 slice, synchronizer, Vt (10.5% SLVT of 57,123 cells) and spare checks (32
 clusters of 18 cells, every register of the units that take ECOs within 15.6
 um of a cluster), the shift of all eight chains, and the reset check of the
@@ -56,5 +58,10 @@ Figure                         Value
 Setup, hold                    +24.1 ps at SS, +4.0 ps at FF
 Cells, SLVT                    57,123 placed, 576 of them spare, 10.5% SLVT
 Cell area                      9,353 um2 in 51,268 um2 of core
-Power (estimate)               104.3 mW
+Power, IR drop (estimates)     104.3 mW, 0.46%
 ============================== ===============================
+
+The third attempt gave the same figures and ``PASS  record  16 of 16 items
+passed``, and left the checkout unmodified. Release 1.3 is therefore signed
+off at commit f776a5b. The commits after it change only records, documents
+and the target of ``make release``.

@@ -70,9 +70,12 @@ hold at 833 ps at seeds 1, 2 and 3 ([r26](runs/r26_release_1_3_layout.rst)).
 Its timing models carry sign-off's derates in their delay arcs, which the
 models of releases 1.0 to 1.2 lack.
 
-Release 1.3 is signed off by `make release` on a clean checkout of f776a5b
-([r28](runs/r28_release_1_3.rst)); earlier runs at 443b6c6 and 3273bce passed
-every check but `record`. That run had not ended when this was written.
+Release 1.3 is signed off at commit f776a5b: `make release` on a fresh clone
+of it, with an empty build folder, gave `SIGNOFF PASS` with the release bars
+(31 checks passed, nothing pending), every own check passed and the views
+were built ([r28](runs/r28_release_1_3.rst)). Earlier runs at 443b6c6 and
+3273bce passed every check but `record`, for want of the rows that
+0ce96f5 and 247e63d add to `runs/signoff.csv`.
 
 ### Release 1.2, the 1,200 MHz grade
 
