@@ -9,10 +9,10 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.4     5092ccb           ``make release``             r27, r29             the commit that
-                                                                            adds run r29
-1.3     3273bce           ``make release-1.3`` (at     r26, r28             the commit that
-                          3273bce: ``make release``)                        adds run r29
+1.4     not yet (247e63d) ``make release``             r27, r29, r30        the commit that
+                                                                            adds run r30
+1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30        the commit that
+                          f776a5b: ``make release``)                        adds run r30
 1.2     e285682           ``make release-1.2`` (at     r22, r23, r24        the commit that
                           e285682: ``make release``)                        adds run r24
 1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20,  the commit that
@@ -44,9 +44,10 @@ Lastovo-LDPC interface description (section Clearing the counters):
 Nothing else changes at the ports. The change is made as a metal-only ECO on
 release 1.3 with 15 of its spare cells, so only the masks of M1 to M5 and V1
 to V5 differ, and its sources are held as patches in ``eco/metal/`` on those
-of release 1.1 (run r27). Release 1.4 is signed off at commit 5092ccb:
+of release 1.1 (run r27). Release 1.4 is not yet signed off:
 its release-bar sign-off run, within ``make signoff SIGNOFF_ARGS=--release`` on a
-fresh clone (run r30), had not ended when this was written.
+fresh clone (run r30), had not ended when this was written, so the release is
+not yet signed off.
 
 Release 1.3
 -----------

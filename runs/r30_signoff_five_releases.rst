@@ -27,4 +27,20 @@ router that the routing check of release 1.1 had started
 (``ERROR routing 5 of 6 items passed``, ``openroad exited with -9``). That run
 was stopped, and the make run held until run r28 ended.
 
-The rest of the run had not ended when this record was written.
+The make run was resumed once run r28 had ended, and release 1.1's
+sign-off run was started again alone (``make signoff-1.1 SIGNOFF_CORES=3
+SIGNOFF_ARGS=--release``). Results at the time of writing:
+
+========= ==================================================================
+Release   Result
+========= ==================================================================
+1.0       ``SIGNOFF PASS lastovo: 30 passed``, release bars, own checks passed
+1.2       ``SIGNOFF PASS lastovo_1200: 31 passed``, release bars
+1.3       ``SIGNOFF PASS lastovo_spares: 31 passed``, release bars
+1.4       not ended when this record was written
+1.1       the second run had passed 26 checks, gatesim included, and had not
+          ended when this record was written
+========= ==================================================================
+
+So the run does not yet show all five releases passing together; releases
+1.1 and 1.4 are open in it.

@@ -51,7 +51,8 @@ ports, pins, pin order, outline, clock tree and base layers against release
 Release 1.4's release-bar run is part of `make signoff SIGNOFF_ARGS=--release`
 on a clean checkout of 247e63d (run [r30](runs/r30_signoff_five_releases.rst));
 earlier `make release` runs at 3a11113 and 5092ccb passed every check but
-`record` ([r29](runs/r29_release_1_4.rst)). That run had not ended when this was written.
+`record` ([r29](runs/r29_release_1_4.rst)). That run had not ended for release 1.4 when this was written, so release 1.4
+is not yet signed off.
 
 ### Release 1.3, the base with spare cells
 
