@@ -122,12 +122,14 @@ metal-eco: $(METAL_ROUTE)/done
 # The result is accepted only with hold met at the fast corner.
 METAL_RESULTS = $(METAL_FLOW)/results/asap7/lastovo/base
 SPARES_RESULTS ?= $(SPARES_BUILD)/flow/results/asap7/lastovo/base
+# Release 1.3's settings, with its SRAM views marked as macros, so that the constraints choose the
+# port reference among the registers as in release 1.3's flow (run r25)
 METAL_STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(GRADE_CONFIG) FLOW_BUILD=$(METAL_FLOW) \
+  DESIGN_CONFIG=$(CURDIR)/$(SPARES_CONFIG) SPARES_MACRO_VIEWS=$(SPARES_MACRO_VIEWS) FLOW_BUILD=$(METAL_FLOW) \
   NUM_CORES=$(METAL_THREADS) OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE)
 INPUTS_metal_final = $(METAL_ROUTE)/lastovo.def $(METAL_ROUTE)/lastovo.odb $(SPARES_RESULTS)/6_final.sdc \
-  $(SPARES_RESULTS)/3_macro_inputs.txt $(GRADE_CONFIG) flow/config.mk flow/report_final.tcl flow/clock_report.tcl \
-  flow/metal_report.tcl
+  $(SPARES_RESULTS)/3_macro_inputs.txt $(SPARES_CONFIG) $(GRADE_CONFIG) flow/config.mk $(SPARES_MACRO_LIBS) \
+  flow/report_final.tcl flow/clock_report.tcl flow/metal_report.tcl
 
 $(METAL_FINAL)/inputs.sha: $(METAL_ROUTE)/done FORCE
 	$(call metal_stamp,$(INPUTS_metal_final),"$(PNR_EXE)" "threads=$(METAL_THREADS)")
@@ -166,11 +168,12 @@ METAL_VIEWS_RUN ?= r27
 
 .PHONY: metal-views metal-check-final metal-own-checks metal-signoff metal-release metal-picture
 
-metal-views: $(METAL_FINAL)/done
+metal-views: $(METAL_FINAL)/done $(SPARES_MACRO_LIBS)
 	mkdir -p $(METAL_FLOW)/slices
 	cp $(SPARES_FLOW)/slices/slices.tcl $(SPARES_FLOW)/slices/sites.csv $(METAL_FLOW)/slices/
 	$(MAKE) --no-print-directory -o $(METAL_FINAL)/done views FLOW_BUILD=$(METAL_FLOW) \
-	  FLOW_CONFIG=$(GRADE_CONFIG) FLOW_CONFIGS="$(GRADE_CONFIG) flow/config.mk" VIEWS_DIR=$(METAL_VIEWS) \
+	  FLOW_CONFIG=$(SPARES_CONFIG) FLOW_CONFIGS="$(SPARES_CONFIG) $(GRADE_CONFIG) flow/config.mk" \
+	  SPARES_MACRO_VIEWS=$(SPARES_MACRO_VIEWS) VIEWS_DIR=$(METAL_VIEWS) \
 	  VIEWS_WORK=$(METAL_BUILD)/views_work VIEWS_RUN=$(METAL_VIEWS_RUN) VIEWS_FUNC_SDC=$(GRADE_SDC) \
 	  VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) VIEWS_DERATE="$(SPARES_VIEWS_DERATE)"
 	@tail -n +2 views/lastovo.lef > $(METAL_BUILD)/abstract_1_0.lef
@@ -221,4 +224,28 @@ metal-release: metal-synth metal-final metal-views metal-design
 	$(SIGNOFF) run signoff/lastovo_metal.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	$(MAKE) --no-print-directory metal-views || status=1; \
+	exit $$status
+
+# Endpoints that each path exception covers, on release 1.3's and release 1.4's layouts, in both modes
+# A report, not a check: it stops on an exception that it can't read. The lists are in
+# $(METAL_BUILD)/exception_ends/.
+EXCEPTION_ENDS = $(METAL_BUILD)/exception_ends
+EXCEPTION_ENDS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SPARES_CONFIG) \
+  SPARES_MACRO_VIEWS=$(SPARES_MACRO_VIEWS) NUM_CORES=1 OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE) EXCEPTION_ENDS_ODB=6_final.odb \
+  run RUN_SCRIPT=$(CURDIR)/flow/exception_ends.tcl
+
+.PHONY: metal-exception-ends
+metal-exception-ends: $(SPARES_FINAL)/done $(METAL_FINAL)/done $(SPARES_MACRO_LIBS)
+	rm -rf $(EXCEPTION_ENDS)
+	mkdir -p $(EXCEPTION_ENDS)
+	status=0; \
+	for release in 1.3:$(SPARES_BUILD)/flow 1.4:$(METAL_FLOW); do \
+	  for sdc in $(GRADE_SDC) $(GRADE_SHIFT_SDC); do \
+	    name=$${release%%:*}_$$(basename $$sdc .sdc); \
+	    $(EXCEPTION_ENDS_RUN) FLOW_BUILD=$${release#*:} EXCEPTION_ENDS_SDC=$(CURDIR)/$$sdc \
+	      EXCEPTION_ENDS_OUT=$(EXCEPTION_ENDS)/$$name.txt RUN_LOG_NAME_STEM=exception_ends \
+	      > $(EXCEPTION_ENDS)/$$name.log 2>&1 || { tail -5 $(EXCEPTION_ENDS)/$$name.log; status=1; continue; }; \
+	    echo "release $${release%%:*}: $$(grep '^exception ends: .*in all' $(EXCEPTION_ENDS)/$$name.log)"; \
+	  done; \
+	done; \
 	exit $$status
