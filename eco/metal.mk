@@ -55,6 +55,9 @@ metal-function-signoff: metal-design
 	$(SIGNOFF) run signoff/lastovo_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/metal_function
 
 # Mutants of the lines that the RTL patch adds or changes, each caught by some run of the bench
+# With --matrix, each of the clear's runs judges every mutant, and the report says which caught it.
+METAL_LINE_MUTANT_ARGS ?= --matrix
 metal-line-mutants: $(METAL_SRC)/done
 	$(PYTHON) scripts/line_mutants.py --source $(METAL_SRC) --patch eco/metal/rtl.patch \
-	  --scratch $(METAL_BUILD)/line_mutants --period $(GRADE_CLOCK_NS) --jobs $(METAL_MUTANT_JOBS)
+	  --scratch $(METAL_BUILD)/line_mutants --period $(GRADE_CLOCK_NS) --jobs $(METAL_MUTANT_JOBS) \
+	  $(METAL_LINE_MUTANT_ARGS)

@@ -15,6 +15,8 @@ from pathlib import Path
 
 COPIED = ["rtl", "tb", "tests", "model", "scripts", "design.json"]
 FIRST_RUNS = ["registers", "port_reset", "first_cycle"]
+# The runs that check the clear, which --matrix runs on every mutant
+CLEAR_RUNS = ["registers", "core_reset", "port_reset", "first_cycle"]
 
 
 @dataclass
@@ -144,8 +146,10 @@ def run_bench(folder, test, period, jobs, build):
     return done.returncode, done.stdout
 
 
-def judge(number, mutant, source, scratch, tests, period, jobs, keep):
+def judge(number, mutant, source, scratch, tests, period, jobs, keep, every):
     # Build the bench on a mutated copy and run the tests until one fails
+    # The runs named in every are all run, whatever the earlier ones gave, and each one that fails is
+    # kept in the verdict's list of catching runs.
     # The folder is named by number, since the build's makefiles take no quote or operator in a path.
     folder = scratch / f"mutant_{number:02d}"
     shutil.rmtree(folder, ignore_errors=True)
@@ -165,23 +169,30 @@ def judge(number, mutant, source, scratch, tests, period, jobs, keep):
         path.write_text("".join(lines))
 
     started = time.monotonic()
-    verdict = ("passed", "every run passed")
-    for index, test in enumerate(tests):
+    verdict = None
+    catching = []
+    ordered = [test for test in tests if test in every] + [test for test in tests if test not in every]
+    for index, test in enumerate(ordered):
+        if verdict and test not in every:
+            break
         code, output = run_bench(folder, test, period, jobs, index == 0)
         failed = [line for line in output.splitlines() if line.startswith("FAIL  ")]
         passed = [line for line in output.splitlines() if line.startswith("PASS  ")]
         if failed:
-            verdict = ("caught", failed[0][6:])
-            break
-        if code or not passed:
+            catching.append(test)
+            if not verdict:
+                verdict = ("caught", failed[0][6:])
+        elif code or not passed:
             last = output.strip().splitlines()[-1] if output.strip() else "no output"
             verdict = ("error", f"{test}: {last}")
             break
+    if not verdict:
+        verdict = ("passed", "every run passed")
     if not keep:
         shutil.rmtree(folder / "build", ignore_errors=True)
     name = mutant.name if mutant else "no mutant"
     print(f"  {name}: {verdict[0]} ({time.monotonic() - started:.0f} s)", flush=True)
-    return verdict
+    return verdict[0], verdict[1], catching
 
 
 def main():
@@ -194,6 +205,8 @@ def main():
     parser.add_argument("--mutant", action="append", default=[], help="only mutants whose name holds this text")
     parser.add_argument("--keep", action="store_true", help="keep each mutant's bench build")
     parser.add_argument("--list", action="store_true", help="list the mutants and stop")
+    parser.add_argument("--matrix", action="store_true",
+                        help=f"run each of the clear's runs ({', '.join(CLEAR_RUNS)}) on every mutant, and report which catch it")
     options = parser.parse_args()
 
     source = options.source.resolve()
@@ -203,7 +216,12 @@ def main():
     if not mutants:
         sys.exit("line_mutants: no mutant to judge")
     tests = bench_tests(source)
+    every = [test for test in CLEAR_RUNS if test in tests] if options.matrix else []
+    if options.matrix and len(every) != len(CLEAR_RUNS):
+        sys.exit(f"line_mutants: the bench lacks the clear's runs {', '.join(sorted(set(CLEAR_RUNS) - set(every)))}")
     print(f"line_mutants: {len(mutants)} mutants of {options.patch}, runs in the order {', '.join(tests)}", flush=True)
+    if every:
+        print(f"line_mutants: every mutant runs {', '.join(every)}", flush=True)
     for number, mutant in enumerate(mutants, 1):
         print(f"  {number:2d} {mutant.path}:{mutant.line} {mutant.name}: {mutant.new.strip()}", flush=True)
     if options.list:
@@ -213,7 +231,7 @@ def main():
     options.scratch.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         futures = [pool.submit(judge, number, mutant, source, options.scratch.resolve(), tests, options.period, 2,
-                               options.keep)
+                               options.keep, every)
                    for number, mutant in enumerate([None] + mutants)]
         verdicts = [future.result() for future in futures]
 
@@ -224,12 +242,17 @@ def main():
     if baseline[0] != "passed":
         status = 1
     print(f"\n{'Mutant':58} {'Line':>5}  Verdict")
-    for mutant, (verdict, detail) in zip(mutants, verdicts[1:]):
+    for mutant, (verdict, detail, catching) in zip(mutants, verdicts[1:]):
         print(f"{mutant.name:58} {mutant.line:5d}  {verdict}: {detail}")
+        if every:
+            print(f"{'':58} {'':5}  caught by {', '.join(catching) if catching else 'none of the clear runs'}")
         if verdict != "caught":
             status = 1
-    caught = sum(verdict == "caught" for verdict, _ in verdicts[1:])
+    caught = sum(verdict == "caught" for verdict, _, _ in verdicts[1:])
     print(f"\n{caught} of {len(mutants)} mutants caught")
+    for test in every:
+        count = sum(test in catching for _, _, catching in verdicts[1:])
+        print(f"run {test} catches {count} of {len(mutants)} mutants")
     print("LINE MUTANTS PASS" if status == 0 else "LINE MUTANTS FAIL")
     return status
 
