@@ -225,3 +225,43 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 9 open wire ends of kept branches (router's checker); sign-off routing passes
      - as release 1.3
+   * - `r28 <r28_release_1_3.rst>`_
+     - release 1.3: make release from clean checkouts of 443b6c6 and 3273bce (only ``record`` failed) and f776a5b (SIGNOFF PASS, 31 checks, release bars), own checks and views pass
+     - +24.1 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,353 (57,123 cells)
+   * - `r29 <r29_release_1_4.rst>`_
+     - release 1.4: make release from clean checkouts of 3a11113 and 5092ccb; ``record`` failed at both, and three more checks at the first for want of the resynthesized netlist
+     - +24.1 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,353 (57,123 cells)
+   * - `r30 <r30_signoff_five_releases.rst>`_
+     - make signoff of the five releases with the release bars from a clean checkout of 247e63d: SIGNOFF PASS for 1.0, 1.2 and 1.3; 1.1 lost its routing check to the out-of-memory killer and its repeat and 1.4's run ended with the session
+     - +90.8, +39.1 and +24.1 (sign-off, 1.0, 1.2, 1.3)
+     - 0
+     - +3.0, +4.0 and +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,082, 9,245 and 9,353
+   * - `r31 <r31_release_1_4.rst>`_
+     - release 1.4: make release from a clean checkout of af0bfa3 (SIGNOFF PASS, 31 checks, release bars), own checks and views pass
+     - +24.1 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,353 (57,123 cells)
+   * - `r32 <r32_exception_ends_and_models.rst>`_
+     - release 1.4's excepted endpoints counted by line (the clear's 128 counter flops), the cause of its models' shift (the database read back from DEF), and the line mutants judged by every clear run
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not routed again
+     - as release 1.3

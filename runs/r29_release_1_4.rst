@@ -18,7 +18,10 @@ Commit       Result
 5092ccb      30 checks passed, ``record`` failed for the same four constraint
              figures as release 1.3's second attempt (run r28). Own checks passed.
              52 minutes.
-247e63d      the release bars within ``make signoff SIGNOFF_ARGS=--release`` (run r30), not ended when this record was written
+247e63d      the release bars within ``make signoff SIGNOFF_ARGS=--release`` (run r30);
+             the run had not ended when the session ended, which stopped it
+af0bfa3      ``SIGNOFF PASS lastovo_metal: 31 passed`` with the release bars, own
+             checks passed, 60 minutes (run r31)
 ============ ========================================================================
 
 The attempt at 5092ccb gave, apart from ``record``:

@@ -42,5 +42,6 @@ Release   Result
           ended when this record was written
 ========= ==================================================================
 
-So the run does not yet show all five releases passing together; releases
-1.1 and 1.4 are open in it.
+Both runs were still going when the session ended, which stopped them, so
+this run does not show all five releases passing together; releases 1.1 and
+1.4 have no result in it. Run r33 repeats the whole run on a later commit.
