@@ -9,8 +9,8 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.4     not yet (247e63d) ``make release``             r27, r29, r30        the commit that
-                                                                            adds run r30
+1.4     af0bfa3           ``make release``             r27, r29, r31        the commit that
+                                                                            adds run r31
 1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30        the commit that
                           f776a5b: ``make release``)                        adds run r30
 1.2     e285682           ``make release-1.2`` (at     r22, r23, r24        the commit that
@@ -44,10 +44,11 @@ Lastovo-LDPC interface description (section Clearing the counters):
 Nothing else changes at the ports. The change is made as a metal-only ECO on
 release 1.3 with 15 of its spare cells, so only the masks of M1 to M5 and V1
 to V5 differ, and its sources are held as patches in ``eco/metal/`` on those
-of release 1.1 (run r27). Release 1.4 is not yet signed off:
-its release-bar sign-off run, within ``make signoff SIGNOFF_ARGS=--release`` on a
-fresh clone (run r30), had not ended when this was written, so the release is
-not yet signed off.
+of release 1.1 (run r27). Release 1.4 is signed off at af0bfa3: ``make
+release`` on a fresh clone gave ``SIGNOFF PASS`` with the release bars, and
+every own check passed (run r31). The commits after af0bfa3 add records,
+documents and two reports, and make release 1.4's final reports and views read
+release 1.3's marked SRAM views; the views come out byte-equal (run r32).
 
 Release 1.3
 -----------

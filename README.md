@@ -48,11 +48,11 @@ ps are those of release 1.3, and the views keep release 1.0's abstract
 ports, pins, pin order, outline, clock tree and base layers against release
 1.3's routed layout, and the layers M6 to M9 and V6 to V8.
 
-Release 1.4's release-bar run is part of `make signoff SIGNOFF_ARGS=--release`
-on a clean checkout of 247e63d (run [r30](runs/r30_signoff_five_releases.rst));
-earlier `make release` runs at 3a11113 and 5092ccb passed every check but
-`record` ([r29](runs/r29_release_1_4.rst)). That run had not ended for release 1.4 when this was written, so release 1.4
-is not yet signed off.
+Release 1.4 is signed off at commit af0bfa3: `make release` on a fresh clone
+with an empty build folder gave `SIGNOFF PASS lastovo_metal: 31 passed` with
+the release bars, and every own check passed (run
+[r31](runs/r31_release_1_4.rst)). Earlier attempts at 3a11113 and 5092ccb
+failed only `record` ([r29](runs/r29_release_1_4.rst)).
 
 ### Release 1.3, the base with spare cells
 
@@ -240,8 +240,8 @@ e285682, against release 1.1 of run [r14](runs/r14_signoff_both_releases.rst)):
 
 Releases 1.3 and 1.4 change these figures against the grade (runs
 [r26](runs/r26_release_1_3_layout.rst), [r27](runs/r27_release_1_4_eco.rst),
-[r28](runs/r28_release_1_3.rst) and [r29](runs/r29_release_1_4.rst), from
-the sign-off runs of the clean checkouts of 3273bce and 5092ccb):
+[r28](runs/r28_release_1_3.rst) and [r31](runs/r31_release_1_4.rst), from
+the release runs of the clean checkouts of f776a5b and af0bfa3):
 
 | Target | Specification | Release 1.3 | Release 1.4 |
 |---|---|---|---|
@@ -300,7 +300,12 @@ the derates in the models' arcs, and the picture with the clusters (run r26).
 For release 1.4: the specification of the clear (row R21), the patches with
 the bench's clear checks, coverage, mutants and the line mutants, the netlist
 change by hand on spares with the routing of its nets alone and the splice
-(row R20), the proofs and the views (run r27).
+(row R20), the proofs and the views (run r27), the sign-off with the release
+bars from a clean checkout (run r31), the count of the endpoints that each
+exception covers, which explains the rise of the excepted endpoints from 488
+to 1,000 by the 128 counter flops that the clear reaches, and the line
+mutants judged by each of the clear's runs (13, 11, 11 and 4 of 13 caught by
+`registers`, `port_reset`, `first_cycle` and `core_reset`; run r32).
 
 Open:
 
@@ -358,14 +363,18 @@ Open:
   pin that is missing. The router's top layer stays M7 and the changed nets
   are held to M2 to M5 by their routing range, because with M5 as the top
   layer the router removed their M6 wire. Nine wire ends of two nets' kept
-  branches stay open. The timing models move by up to 9.2 ps against release
-  1.3's with equal layout timing, for a cause not found. The edited netlist is
+  branches stay open. The timing models are up to 9.2 ps more pessimistic on
+  clock latency than release 1.3's, for the same layout: they are written
+  from the database read back from the spliced DEF, whose extraction splits
+  the wires into more parasitic nodes, and release 1.3's own DEF read back
+  the same way moves its model alike (run
+  [r32](runs/r32_exception_ends_and_models.rst)). Which of the two is nearer
+  sign-off's timing was not measured beyond the mean clock arrival. The edited netlist is
   proved against the resynthesized one, since a proof against the RTL gave no
   answer (the sign-off command's own equivalence check compares it with the
-  resynthesized netlist too). All 13 line mutants die in the `registers` run,
-  so no mutant shows that the reset and first-access clear checks catch a
-  fault. The bench runner's `--quick-build` option (an unoptimized Verilator
-  build) is not in the testbench guide's option table, which is locked.
+  resynthesized netlist too). The bench runner's `--quick-build` option (an
+  unoptimized Verilator build) is not in the testbench guide's option table,
+  which is locked.
 * CI runs release 1.4's bench at 833 ps and release 1.3's flow through
   placement in place of release 1.2's, which only `make signoff` runs now.
 * Release 1.2: the SLVT estimate of review row R16 (run r15) was made while
@@ -421,7 +430,8 @@ Other targets:
 | `make spares-place`, `make spares-final` | release 1.3, the grade with spare cells, laid out through placement or to GDS, with the list of spare cells `spares.csv` beside the DEF |
 | `make spares-check`, `make spares-check-final` | the floorplan, scan, slice, synchronizer and spare checks on release 1.3's placed or final layout |
 | `make spares-early`, `make spares-views`, `make spares-signoff` | release 1.3's early sign-off run, its views in `build/spares/views/` with the abstract held equal to 1.0's, and its whole sign-off run with the project's own checks |
-| `make metal-source`, `make metal-bench`, `make metal-line-mutants` | release 1.4's patched copy in `build/metal/src`, its bench at 833 ps and 1.0 ns, and the mutants of the RTL patch's own lines |
+| `make metal-source`, `make metal-bench`, `make metal-line-mutants` | release 1.4's patched copy in `build/metal/src`, its bench at 833 ps and 1.0 ns, and the mutants of the RTL patch's own lines, each judged by all four of the clear's runs |
+| `make metal-exception-ends` | the endpoints that each path exception covers on the layouts of releases 1.3 and 1.4, in both modes, listed in `build/metal/exception_ends/` |
 | `make metal-synth`, `make metal-equiv`, `make metal-eco`, `make metal-final`, `make metal-views` | release 1.4's resynthesis and proofs, the metal-only ECO on release 1.3's layout, its GDS and timing, and its views |
 | `make signoff` | all five layouts and their views, a whole sign-off run of each configuration, three at a time, and the project's own checks on each layout |
 | `make release` | release 1.4: its sign-off run with the release bars, its own checks and views |
