@@ -29,7 +29,18 @@ release 1.3, so only the masks of M1 to M5 and V1 to V5 differ, and the
 block replaces release 1.3 in place. Its views are built by ``make
 metal-views`` into ``build/metal/views/``, and its timing models are
 committed as ``views/lastovo_1_4_ss.lib`` and ``views/lastovo_1_4_ff.lib``.
-Their arcs lie within 9.2 ps of release 1.3's (run r27).
+Their arcs lie within 9.2 ps of release 1.3's (run r27), although the
+layout's timing is the same: release 1.4's database is read back from the
+spliced DEF, whose extraction splits the wires into more parasitic nodes, and
+that puts the clock latency up to 9.2 ps later at SS (run r32). If you move
+from release 1.3 to 1.4, expect the models' port arcs to move by that much,
+while the layout's own timing stays as it was.
+
+Hold at FF is met inside the block by 4.0 ps in releases 1.2 to 1.4 (sign-off
+runs r23, r28 and r31). That margin is small against what a top's own
+extraction and neighbouring wires can take from it, so time the block's
+port paths for hold in the chip's flat timing too, not only against the
+timing models.
 
 Release 1.3, spare cells
 ------------------------
