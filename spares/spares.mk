@@ -69,6 +69,9 @@ spares-check: spares-place
 spares-check-final: spares-final
 	$(call spares_layout_checks,$(SPARES_FLOW)/final/lastovo.def)
 	$(PYTHON) scripts/check_vt.py --def $(SPARES_FLOW)/final/lastovo.def
+	CHECK_ODB=$(SPARES_FLOW)/final/lastovo.odb CHECK_SPARES='spare_*' $(PNR_EXE) -no_init -exit flow/check_dont_touch.tcl \
+	  > $(SPARES_FLOW)/final/dont_touch.log 2>&1 || { tail -3 $(SPARES_FLOW)/final/dont_touch.log; exit 1; }
+	@grep "^PASS dont_touch" $(SPARES_FLOW)/final/dont_touch.log
 
 # Write the netlist of the final layout as the frozen checks do
 $(SPARES_FLOW)/final/lastovo_checks.v: $(SPARES_FLOW)/final/done

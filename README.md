@@ -353,8 +353,11 @@ Open:
   register takes its clock 39 ps before the reference at SS; the sign-off
   command ran at the flow's seed only. The tree step of release 1.3
   (`flow/spares_cts_post.tcl`) is a copy of the grade's with two changes,
-  because the grade's must stay as it is, and the spare flip-flops'
-  `dont_touch` is not in the DEF, so no check of the project reads it.
+  because the grade's must stay as it is. The spares' `dont_touch` is not in
+  the DEF; `make spares-check-final` reads it from the final database (576 of
+  576 held, and it failed on the placed database, whose 64 spare flip-flops
+  are not held yet). Release 1.4's database is read back from its DEF and so
+  holds none; the metal-only stage starts from the DEF and needs none.
   Release 1.2 keeps the kit's SRAM views and so its seed-3 miss; its layout at
   the flow's seed is not affected (run r25).
 * Release 1.4: the netlist change names repair buffers and nets of release
