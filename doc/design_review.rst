@@ -311,7 +311,8 @@ cells of release 1.3 and the metal-only ECO of release 1.4.
        ``base_layers``, ``clock_tree`` and ``layers`` M6 to M9 and V6 to V8.
        The router's top layer stays M7, with the ECO's nets held to M5 by
        their routing range, and nine wire ends of kept branches stay open
-       (run r27).
+       (run r27). The whole sign-off run with the release bars passes
+       ``frozen`` with no change on those layers (run r31).
    * - R21
      - A read of the counters followed by a clear is not atomic. Four reads
        and a write take about 32 ``reg_clk`` cycles, about 154 ``clk``
@@ -333,8 +334,10 @@ cells of release 1.3 and the metal-only ECO of release 1.4.
        access after each reset. All twelve runs pass at 833 ps and 1.0 ns.
        Sign-off coverage is 630 of 630 lines and 270 of 270 branches,
        mutants 29 of 30 and 16 of 20, and ``scripts/line_mutants.py``
-       catches all 13 mutants of the patch's own lines. Not yet run on a
-       netlist of release 1.4.
+       catches all 13 mutants of the patch's own lines; ``registers`` catches
+       13 of them, ``port_reset`` and ``first_cycle`` 11 each and
+       ``core_reset`` 4 (run r32). Sign-off's 24 gate-level runs pass on
+       the resynthesized and the edited netlist (run r31).
    * - R22
      - The three-seed bar of release 1.3 is failed by the layout it starts
        from. Run r22 gives setup and hold at seeds 1, 2 and 3 of +28.4/+5.2,
@@ -365,7 +368,9 @@ cells of release 1.3 and the metal-only ECO of release 1.4.
      - release 1.3's spare report by cell type and cluster (run r26): 32
        clusters of 18 cells, 576 cells, every register of the units that
        take ECOs within 15.6 um of a cluster. The spare flip-flops are set
-       ``dont_touch`` after the tree, since repair swapped them to RVT.
+       ``dont_touch`` after the tree, since repair swapped them to RVT, and
+       ``make spares-check-final`` finds all 576 spares held in the final
+       database.
 
 Mutants that no port sequence shows
 -----------------------------------
