@@ -9,23 +9,26 @@ records, notes and pictures to the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-1.4     af0bfa3           ``make release``             r27, r29, r31        the commit that
-                                                                            adds run r31
-1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30        the commit that
-                          f776a5b: ``make release``)                        adds run r30
-1.2     e285682           ``make release-1.2`` (at     r22, r23, r24        the commit that
+1.4     af0bfa3           ``make release``             r27, r29, r31, r33   the commit that
+                                                                            adds run r33
+1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30, r33   the commit that
+                          f776a5b: ``make release``)                        adds run r33
+1.2     e285682           ``make release-1.2`` (at     r22, r23, r24, r33   the commit that
                           e285682: ``make release``)                        adds run r24
 1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20,  the commit that
-                          39aa394: ``make release``)   r24                  adds run r14
+                          39aa394: ``make release``)   r24, r33             adds run r14
 1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r20,  ec4cccb
-                          fe0fdf6: ``make release``)   r24
+                          fe0fdf6: ``make release``)   r24, r33
 ======= ================= ============================ ==================== ================
 
 Run r13, ``make release`` on a fresh clone of 39aa394, gave ``SIGNOFF PASS``
 for release 1.1 with the release bars, and every own check passed. The
 commits after 39aa394 change only records and documents. Run r14,
 ``make signoff`` on a fresh clone of dc3a3c7, signed off both releases
-again.
+again. Run r33, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
+34f14a3, gave ``SIGNOFF PASS`` with the release bars for all five releases
+together, every own check passed, and the final DEFs were byte-equal to
+those of runs r24 (releases 1.0 to 1.2), r28 (1.3) and r31 (1.4).
 
 Release 1.4
 -----------

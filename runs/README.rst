@@ -265,3 +265,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - not routed again
      - not routed again
      - as release 1.3
+   * - `r33 <r33_signoff_five_releases.rst>`_
+     - make signoff of the five releases with the release bars from a clean checkout of 34f14a3: SIGNOFF PASS for 1.0, 1.1, 1.2, 1.3 and 1.4, every own check passes, final DEFs equal the earlier runs'
+     - +90.8, +78.1, +39.1, +24.1 and +24.1 (sign-off)
+     - 0
+     - +3.0, +3.0, +4.0, +4.0 and +4.0 (sign-off)
+     - 0
+     - 0
+     - 9,082, 9,156, 9,245, 9,353 and 9,353

@@ -54,6 +54,15 @@ the release bars, and every own check passed (run
 [r31](runs/r31_release_1_4.rst)). Earlier attempts at 3a11113 and 5092ccb
 failed only `record` ([r29](runs/r29_release_1_4.rst)).
 
+All five releases pass `make signoff` together: on a fresh clone of 34f14a3
+with an empty build folder, `make signoff SIGNOFF_ARGS=--release` gave
+`SIGNOFF PASS` with the release bars for `lastovo`, `lastovo_eco`,
+`lastovo_1200`, `lastovo_spares` and `lastovo_metal`, every own check passed on
+each layout, and the final DEFs of releases 1.0 to 1.2 were byte-equal to run
+r24's ([r33](runs/r33_signoff_five_releases.rst)). An earlier attempt at
+247e63d lost release 1.1's routing check to the out-of-memory killer with four
+sign-off runs on the machine ([r30](runs/r30_signoff_five_releases.rst)).
+
 ### Release 1.3, the base with spare cells
 
 Release 1.3 is the 1,200 MHz grade laid out again with 32 clusters of 18
@@ -301,7 +310,8 @@ For release 1.4: the specification of the clear (row R21), the patches with
 the bench's clear checks, coverage, mutants and the line mutants, the netlist
 change by hand on spares with the routing of its nets alone and the splice
 (row R20), the proofs and the views (run r27), the sign-off with the release
-bars from a clean checkout (run r31), the count of the endpoints that each
+bars from a clean checkout (run r31), `make signoff` of all five releases
+from one clean checkout (run r33), the count of the endpoints that each
 exception covers, which explains the rise of the excepted endpoints from 488
 to 1,000 by the 128 counter flops that the clear reaches, and the line
 mutants judged by each of the clear's runs (13, 11, 11 and 4 of 13 caught by
@@ -404,8 +414,9 @@ and the sign-off command's lock, design and bench checks of its patched copy,
 which run the bench at 833 ps. Release 1.2's own layout and its bench at 833
 ps run only in `make signoff` now, since release 1.3 runs the same flow with
 the spares added and release 1.4's bench runs release 1.2's with the clear
-checks added. It took 18 minutes on 15 cores from a fresh clone of 3a11113,
-with an empty HOME, while two release runs shared the machine. CI runs it through
+checks added. It took 28 minutes on 15 cores from a fresh clone of ff1300d,
+with an empty HOME, while two sign-off runs of run r33 shared the machine
+(18 minutes at 3a11113 beside two release runs). CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
