@@ -831,9 +831,9 @@ of 5% of the period (41.7 ps). The same late taps left 376 macro inputs short
 of hold, and hold repair after the tree inserted 2,606 buffers, against 859
 to 1,063 in the other layouts and in the grade.
 
-In release 1.3 (``flow/spares_cts_post.tcl``), the tree buffer that drives a
-chosen tap is sized up to the largest tree buffer, BUFx12f, before the next
-macro is tapped. In the same layout no macro input then missed hold before
+In release 1.3 (``flow/spares_cts_post.tcl``, which runs the grade's step with
+a hook at the chosen tap), the tree buffer that drives a chosen tap is sized
+up to the largest tree buffer, BUFx12f, before the next macro is tapped. In the same layout no macro input then missed hold before
 repair, and it had 968 hold buffers in place of 3,019. Where the tap nets are
 driven by BUFx12f already, as at most seeds, the step changes nothing. The
 grade's own step, which releases 1.0 to 1.2 use, is unchanged.

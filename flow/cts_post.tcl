@@ -132,6 +132,11 @@ foreach entry $::macro_clock_pins {
   }
   $input disconnect
   $input connect $best
+
+  # A configuration may adjust the chosen tap, and give the arrival that then results
+  if { [llength [info procs ::cts_post_tap_hook]] } {
+    set best_arrival [::cts_post_tap_hook $inst $best $best_arrival]
+  }
   utl::info FLW 944 [format "cts_post: %s clk from %s at %.1f ps, aimed at %s input at %.1f ps" \
     $inst_name [$best getName] $best_arrival [$aim getName] $target]
   incr index

@@ -273,3 +273,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082, 9,156, 9,245, 9,353 and 9,353
+   * - `r34 <r34_tree_step_hook.rst>`_
+     - release 1.3's tree step as a hook on the grade's: tree databases byte-equal to the copy's at seeds 1 and 3, final DEFs of 1.0, 1.2 and 1.3 unchanged
+     - as before
+     - 0
+     - as before
+     - not routed again
+     - not routed again
+     - as before

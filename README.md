@@ -306,6 +306,9 @@ cause of the grade's seed-3 miss and its fix (row R22, run r25), the spare
 plan in the specification and the integration notes, the spare insertion by
 query with its check (row R23), the layout at seeds 1, 2 and 3, the views with
 the derates in the models' arcs, and the picture with the clusters (run r26).
+Its tree step now runs the grade's through a hook in place of a copy, with
+the clock tree databases of seeds 1 and 3 byte-equal to the copy's (run
+[r34](runs/r34_tree_step_hook.rst)).
 For release 1.4: the specification of the clear (row R21), the patches with
 the bench's clear checks, coverage, mutants and the line mutants, the netlist
 change by hand on spares with the routing of its nets alone and the splice
@@ -361,9 +364,7 @@ Open:
 * Release 1.3: at placement seed 3 setup is met by only 3.8 ps at the
   router's final report, on the handshake path from `out_ready`, whose
   register takes its clock 39 ps before the reference at SS; the sign-off
-  command ran at the flow's seed only. The tree step of release 1.3
-  (`flow/spares_cts_post.tcl`) is a copy of the grade's with two changes,
-  because the grade's must stay as it is. The spares' `dont_touch` is not in
+  command ran at the flow's seed only. The spares' `dont_touch` is not in
   the DEF; `make spares-check-final` reads it from the final database (576 of
   576 held, and it failed on the placed database, whose 64 spare flip-flops
   are not held yet). Release 1.4's database is read back from its DEF and so
