@@ -415,9 +415,9 @@ and the sign-off command's lock, design and bench checks of its patched copy,
 which run the bench at 833 ps. Release 1.2's own layout and its bench at 833
 ps run only in `make signoff` now, since release 1.3 runs the same flow with
 the spares added and release 1.4's bench runs release 1.2's with the clear
-checks added. It took 28 minutes on 15 cores from a fresh clone of ff1300d,
-with an empty HOME, while two sign-off runs of run r33 shared the machine
-(18 minutes at 3a11113 beside two release runs). CI runs it through
+checks added. It took 19 minutes on 15 cores from a fresh clone of eaecf71,
+with an empty HOME, alone on the machine (28 minutes at ff1300d beside two
+sign-off runs of run r33). CI runs it through
 `.ci/run`, which first installs the system packages that are missing (make,
 g++, Verilator, Python, pip, patch) with apt-get, checks the sign-off command and the
 team tools, and installs the Python packages in `requirements.txt`.
