@@ -73,3 +73,30 @@ $(SYNTH_DIR)/cells.inputs: $(SYNTH_DIR)/$(DESIGN_TOP).v FORCE
 $(SYNTH_DIR)/cells_by_unit.rst: $(SYNTH_DIR)/cells.inputs
 	$(PYTHON) scripts/cell_count.py $(SYNTH_DIR)/$(DESIGN_TOP).v --libraries $(SYNTH_DIR)/libraries.txt > $@
 	@cat $@
+
+# Synthesis of a patched copy, one rule for every release that synthesizes one
+# $(call synth_copy,NAME,FOLDER,COPY,CONSTRAINTS) defines FOLDER/lastovo.v from the RTL that
+# COPY/design.json lists, at the period of CONSTRAINTS. NAME starts the stamp's message. The
+# stamp holds the settings and then the hashes of the copy's description and RTL, the constraints,
+# the constraint reader and the synthesis script, so a netlist is made again only for new content.
+define synth_copy_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(3): $(@D) inputs changed"; fi
+endef
+
+define synth_copy
+$(2)/synth.sha: $(3)/done FORCE
+	$$(call synth_copy_stamp,$(3)/design.json $(3)/rtl/*.sv $(4) /opt/signoff/sdc.tcl $$(SYNTH_SCRIPT),\
+	  "$$(SYNTH_VERSION)" "$$(SYNTH_RUN)" "LANES=$$(LANES)",$(1))
+
+$(2)/lastovo.v: $(2)/synth.sha
+	rm -rf $(2)/stages $$@
+	rtl=$$$$($$(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+	  $(3)/design.json $(3)); \
+	SYNTH_OUT=$(2) SYNTH_TOP=$$(DESIGN_TOP) SYNTH_RTL="$$$$rtl" SYNTH_MACROS="$$(DESIGN_MACROS)" \
+	SYNTH_PARAMETERS="LANES=$$(LANES)" SYNTH_SDC=$(4) \
+	$$(SYNTH_RUN) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@$$(SYNTH_SUMMARY) $(2)/synth.log
+	@test -s $$@
+endef
