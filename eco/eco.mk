@@ -59,19 +59,7 @@ $(ECO_SRC)/done: $(ECO_BUILD)/source.sha
 	touch $@
 
 # Synthesize the patched RTL with the frozen synthesis script
-$(ECO_SYNTH)/synth.sha: $(ECO_SRC)/done FORCE
-	$(call eco_stamp,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.sv $(SYNTH_SDC) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT),\
-	  "$(SYNTH_VERSION)" "$(SYNTH_RUN)" "LANES=$(LANES)")
-
-$(ECO_SYNTH)/lastovo.v: $(ECO_SYNTH)/synth.sha
-	rm -rf $(ECO_SYNTH)/stages $@
-	rtl=$$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
-	  $(ECO_SRC)/design.json $(ECO_SRC)); \
-	SYNTH_OUT=$(ECO_SYNTH) SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$$rtl" SYNTH_MACROS="$(DESIGN_MACROS)" \
-	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=$(SYNTH_SDC) \
-	$(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	@$(SYNTH_SUMMARY) $(ECO_SYNTH)/synth.log
-	@test -s $@
+$(eval $(call synth_copy,eco,$(ECO_SYNTH),$(ECO_SRC),$(SYNTH_SDC)))
 
 # Find the cones that the change adds or alters
 $(ECO_FLOW)/cones/inputs.sha: $(ECO_SYNTH)/lastovo.v $(SYNTH_DIR)/$(DESIGN_TOP).v FORCE

@@ -16,19 +16,7 @@ METAL_HELD_LAYERS ?= M6 M7 M8 M9 V6 V7 V8
 metal-synth: $(METAL_SYNTH)/lastovo.v
 
 # Synthesize the patched RTL at the grade's period
-$(METAL_SYNTH)/synth.sha: $(METAL_SRC)/done FORCE
-	$(call metal_stamp,$(METAL_SRC)/design.json $(METAL_SRC)/rtl/*.sv $(GRADE_SDC) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT),\
-	  "$(SYNTH_VERSION)" "$(SYNTH_RUN)" "LANES=$(LANES)")
-
-$(METAL_SYNTH)/lastovo.v: $(METAL_SYNTH)/synth.sha
-	rm -rf $(METAL_SYNTH)/stages $@
-	rtl=$$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
-	  $(METAL_SRC)/design.json $(METAL_SRC)); \
-	SYNTH_OUT=$(METAL_SYNTH) SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$$rtl" SYNTH_MACROS="$(DESIGN_MACROS)" \
-	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=$(GRADE_SDC) \
-	$(SYNTH_RUN) > $(METAL_SYNTH)/synth.log 2>&1 || { tail -20 $(METAL_SYNTH)/synth.log; exit 1; }
-	@$(SYNTH_SUMMARY) $(METAL_SYNTH)/synth.log
-	@test -s $@
+$(eval $(call synth_copy,metal,$(METAL_SYNTH),$(METAL_SRC),$(GRADE_SDC)))
 
 # Check the resynthesized netlist against the patched RTL, and the edited layout's netlist against it
 # Both hold scan_en low and leave scan_out out, as the grade's check does. The edited netlist is

@@ -37,19 +37,7 @@ $(GRADE_BUILD)/design.json: $(ECO_SRC)/done eco/design.py
 	  --flow-config $(GRADE_CONFIG) --sdc $(GRADE_SDC)
 
 # Synthesize the patched RTL at the grade's period
-$(GRADE_SYNTH)/synth.sha: $(ECO_SRC)/done FORCE
-	$(call grade_stamp,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.sv $(GRADE_SDC) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT),\
-	  "$(SYNTH_VERSION)" "$(SYNTH_RUN)" "LANES=$(LANES)")
-
-$(GRADE_SYNTH)/lastovo.v: $(GRADE_SYNTH)/synth.sha
-	rm -rf $(GRADE_SYNTH)/stages $@
-	rtl=$$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
-	  $(ECO_SRC)/design.json $(ECO_SRC)); \
-	SYNTH_OUT=$(GRADE_SYNTH) SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$$rtl" SYNTH_MACROS="$(DESIGN_MACROS)" \
-	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=$(GRADE_SDC) \
-	$(SYNTH_RUN) > $(GRADE_SYNTH)/synth.log 2>&1 || { tail -20 $(GRADE_SYNTH)/synth.log; exit 1; }
-	@$(SYNTH_SUMMARY) $(GRADE_SYNTH)/synth.log
-	@test -s $@
+$(eval $(call synth_copy,grade,$(GRADE_SYNTH),$(ECO_SRC),$(GRADE_SDC)))
 
 # Lay out the grade up to a stage
 grade-floorplan grade-place grade-cts grade-groute grade-droute grade-final: grade-%: $(GRADE_SYNTH)/lastovo.v
