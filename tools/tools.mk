@@ -19,6 +19,11 @@ PNR_CTS_ARGS ?= -max_skew 20
 # the tree and 1,000 more at global route for 485 and 59 failing ends.
 PNR_HOLD_ARGS ?= -hold_missed_only
 
+# Keep the setup repair after the clock tree from moving cells in the compact derivative. Its
+# moves along late paths carried two u_corr registers 12 to 14 um at placement seed 3, past the
+# 6 um that the spare reach leaves for later moves; sizing and buffering stay.
+PNR_COMPACT_TREE_SETUP_ARGS ?= -skip_cell_moves
+
 # Four-state simulation, with the file list, top and seed filled in by the bench runner
 SIM ?= poppy
 SIM_THREADS ?= 4
