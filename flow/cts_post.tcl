@@ -199,7 +199,10 @@ report_clock_latency -digits 1
 macro_input_hold_summary "before repair"
 
 # Repair setup, then hold, at both corners
-repair_timing_helper -setup
+# A layout may bar the setup repair's cell moves here, which carried registers
+# of the ECO units past the spare clusters' reach in the compact outline.
+set tree_setup_args [expr { [info exists ::env(PNR_TREE_SETUP_ARGS)] ? $::env(PNR_TREE_SETUP_ARGS) : {} }]
+repair_timing_helper -setup {*}$tree_setup_args
 macro_input_hold_summary "after setup repair"
 repair_timing_helper -hold {*}$::env(PNR_HOLD_ARGS)
 detailed_placement

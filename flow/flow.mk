@@ -26,7 +26,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_BUILD=$(FLOW_BUILD) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PYTHON_EXE=$(PYTHON_EXE) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
-  PNR_HOLD_ARGS="$(PNR_HOLD_ARGS)"
+  PNR_HOLD_ARGS="$(PNR_HOLD_ARGS)" PNR_TREE_SETUP_ARGS="$(PNR_TREE_SETUP_ARGS)"
 WRITE_DEF = $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 FLOW_SETTINGS = $(PNR_EXE) threads=$(FLOW_THREADS) netlist=$(abspath $(NETLIST)) sdc=$(abspath $(SDC))
 
@@ -42,7 +42,7 @@ INPUTS_place = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $
   $(FLOW_CONFIGS) flow/slice_place.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
 INPUTS_cts = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(SDC) $(FLOW_CONFIGS) flow/cts_pre.tcl \
   flow/cts_post.tcl flow/clock_report.tcl
-SETTINGS_cts = $(PNR_CTS_ARGS) $(PNR_HOLD_ARGS)
+SETTINGS_cts = $(PNR_CTS_ARGS) $(PNR_HOLD_ARGS)$(if $(PNR_TREE_SETUP_ARGS), $(PNR_TREE_SETUP_ARGS))
 INPUTS_groute = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIGS) flow/route_pre.tcl
 SETTINGS_groute = $(PNR_HOLD_ARGS)
 INPUTS_droute = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIGS)
