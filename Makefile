@@ -15,12 +15,14 @@ include grade/grade.mk
 include spares/spares.mk
 include eco/metal.mk
 include eco/metal_layout.mk
+include compact/compact.mk
 
 .PHONY: all gen test-model frame-errors bench bench-lanes8 bench-four-state bench-periods function-signoff early ci signoff signoff-1.0 \
-  signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 release release-1.4 release-1.3 release-1.2 release-1.1 release-1.0 \
+  signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 release release-2.0 release-1.4 release-1.3 release-1.2 release-1.1 release-1.0 \
   own-checks check-final
 
-all: synth place report picture check eco-final grade-final grade-picture spares-final spares-picture metal-final
+all: synth place report picture check eco-final grade-final grade-picture spares-final spares-picture metal-final \
+  compact-final compact-picture
 
 # Regenerate the code, schedule and case files
 gen:
@@ -68,21 +70,23 @@ early: place
 	$(SIGNOFF) run signoff/lastovo.toml --early $(FLOW_BUILD)/place/lastovo.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # Continuous integration
-# The 1,200 MHz grade's netlist is proved and laid out through placement as release 1.3, which
-# adds the spares to the grade's flow, and release 1.4's bench at 833 ps stands for release
-# 1.2's, whose RTL it patches. Release 1.2's own flow and bench run in make signoff.
+# Release 2.0 is proved and laid out through placement with its early sign-off. It stands for
+# release 1.3's flow, whose spare step it runs. Release 1.4's bench at 833 ps stands for release
+# 1.2's, whose RTL it patches. The layouts of releases 1.1 to 1.4 and release 1.2's own bench run
+# in make signoff.
 ci: test-model function-signoff bench-lanes8 synth equiv place report check early eco-ci grade-equiv \
-  spares-check spares-early metal-test-model metal-function-signoff
+  compact-ci metal-test-model metal-function-signoff
 
-# Whole sign-off runs and the project's own checks, of releases 1.0 to 1.4
+# Whole sign-off runs and the project's own checks, of releases 1.0 to 1.4 and 2.0
 # The views are built first, since the sign-off runs hold the committed views equal
 # to them. The releases are signed off three at a time, each on a share of the
 # cores. Three runs of five jobs each peaked at 43 GB (run r19), so each takes four.
 # SIGNOFF_ARGS may add --record.
 SIGNOFF_SHARE ?= 4
 
-signoff: all views eco-views grade-views spares-views metal-synth metal-views grade-design metal-design
-	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 \
+signoff: all views eco-views grade-views spares-views metal-synth metal-views grade-design metal-design \
+  compact-views compact-design
+	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 \
 	  SIGNOFF_CORES=$(SIGNOFF_SHARE)
 
 signoff-1.0:
@@ -115,8 +119,18 @@ signoff-1.4:
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
+signoff-2.0:
+	status=0; \
+	$(SIGNOFF) run signoff/lastovo_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	exit $$status
+
+# Release 2.0: the compact derivative, its sign-off run with the release bars, own checks and views
+release: release-2.0
+
+release-2.0: compact-release
+
 # Release 1.4: the metal-only ECO on release 1.3, its sign-off run with the release bars, own checks and views
-release: release-1.4
 
 release-1.4: metal-release
 
