@@ -122,6 +122,7 @@ compact-own-checks: $(COMPACT_FLOW)/final/lastovo_checks.v $(METAL_SRC)/done
 compact-bench: $(METAL_SRC)/done
 	cd $(METAL_SRC) && $(PYTHON) scripts/run_bench.py --jobs 2 --folder compact --period $(COMPACT_CLOCK_NS) \
 	  --only workload
+	@grep -h "^FIGURE iteration_cycles" $(METAL_SRC)/build/tb/compact/run.test=workload*.log
 
 # Constraints and taps of the placed design
 compact-early: compact-place compact-design
@@ -166,3 +167,33 @@ compact-picture: compact-final
 # Continuous integration of the derivative: layout through placement, its checks, the early
 # sign-off and the equivalence proof
 compact-ci: compact-check compact-early compact-equiv
+
+# Pin-escape count of the pin channels, and the band's and channels' densities estimated from the
+# netlist before placement and measured on the placed layout
+COMPACT_BUDGET = $(COMPACT_BUILD)/budget
+COMPACT_BUDGET_RUN = $(PYTHON) scripts/floorplan_budget.py --platform $(PLATFORM_DIR) --pdn flow/pdn.tcl \
+  --config $(COMPACT_CONFIG) --outline $(COMPACT_FLOW)/floorplan/outline.json
+
+.PHONY: compact-budget compact-congestion
+
+compact-budget: compact-place
+	@mkdir -p $(COMPACT_BUDGET)
+	$(COMPACT_BUDGET_RUN) --def $(COMPACT_FLOW)/floorplan/lastovo.def > $(COMPACT_BUDGET)/channels.txt
+	$(COMPACT_BUDGET_RUN) --estimate --def $(COMPACT_FLOW)/floorplan/lastovo.def --netlist $(COMPACT_SYNTH)/lastovo.v \
+	  --sites $(COMPACT_FLOW)/slices/sites.csv > $(COMPACT_BUDGET)/estimate.txt
+	$(COMPACT_BUDGET_RUN) --density --def $(COMPACT_FLOW)/place/lastovo.def \
+	  --sites $(COMPACT_FLOW)/slices/sites.csv > $(COMPACT_BUDGET)/density.txt
+	@grep -h "escape:" $(COMPACT_BUDGET)/channels.txt
+	@echo "compact: channel, estimate and density tables in $(COMPACT_BUDGET)"
+
+# Congestion map of the global route
+COMPACT_CONGESTION_PICTURE ?= $(CURDIR)/doc/congestion_2_0.png
+
+compact-congestion: compact-groute
+	$(PYTHON_EXE) scripts/congestion_map.py --guide $(COMPACT_FLOW)/results/asap7/lastovo/base/route.guide \
+	  --def $(COMPACT_FLOW)/groute/lastovo.def --config $(COMPACT_CONFIG) --platform $(PLATFORM_DIR) \
+	  --png $(COMPACT_FLOW)/groute/congestion.png --title "release 2.0, global route" \
+	  > $(COMPACT_FLOW)/groute/congestion.txt
+	@tail -n 12 $(COMPACT_FLOW)/groute/congestion.txt
+	convert $(COMPACT_FLOW)/groute/congestion.png -resize 900x -colors 32 -set comment "Written by scripts/congestion_map.py" \
+	  -define png:exclude-chunks=date,time $(COMPACT_CONGESTION_PICTURE)
