@@ -852,3 +852,161 @@ sign-off, which takes a register. Release 1.3 lays out with run-time copies
 of the two SRAM views that add the attribute (``spares/spares.mk``), so that
 the layout times the ports as sign-off does. With them it meets setup and
 hold at 833 ps at placement seeds 1, 2 and 3 (runs r25 and r26).
+
+The compact derivative
+----------------------
+
+Release 2.0 is release 1.4's function at 1.0 GHz in a die 15% smaller, for
+a controller that takes four decoders. Its RTL is release 1.4's patched copy,
+unchanged, so ``REVISION`` reads 0x0000_0104. It is synthesized at 1.0 ns
+with release 1.0's constraints and the same script, and laid out by release
+1.3's flow with the spare cells and the marked SRAM views. The ports, the
+pin edges and the order of the pins along each edge are release 1.0's, but
+the pins stand where the new edges put them, so the abstract is new and the
+block is a new part, not a drop-in replacement. ``make compact-final`` lays
+it out with ``flow/config_compact.mk``, which includes release 1.3's settings
+and gives only the values below. Its sign-off configuration is
+``lastovo_compact``, with the specification's limit of 45,360 um2 on the die.
+
+Outline
+~~~~~~~
+
+The netlist synthesized at 1.0 ns has 50,476 cells (14,315 registers). After
+the scan swap its cells take 8,571 um2, the macros 18,035 um2 and the taps
+about 125 um2, 26,731 um2 in all. At the planned 62%, the core comes to
+26,731 / 0.62 = 43,115 um2. With the core 2.16 um inside a 2:1 die on every
+side, that gives a die about 300 um wide and 150 um high.
+
+The outline is the largest 2:1 die on whole rows of 0.27 um and whole sites
+of 0.054 um within the specification's 45,360 um2: 557 rows by 5,570 sites,
+a die of 300.78 x 150.39 um (45,234 um2) and a core of 296.46 x 146.07 um.
+A die one row higher (558 rows) would take 45,399 um2. The netlist fills
+61.7% of this core, and the floorplan check holds that within one point of
+62%. ``DIE_AREA``, ``CORE_AREA`` and ``OUTLINE_UTILIZATION`` fix the outline
+in the settings.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script places the macros from the outline by release 1.0's
+rules, so the arrangement is release 1.0's, compressed. The summary macros
+stand in a north and a south row, one column for each row group, the columns
+of groups 0 and 1 and of groups 2 and 3 back to back. The edge-sign and
+channel memories stand at the west and east ends, centred vertically. The
+floorplan database holds these places:
+
+=================================== ================ ========== ============== ===========
+Macro                               Cell             x, um      y, um          Orientation
+=================================== ================ ========== ============== ===========
+``u_sign_ram.u_macro``              fakeram7_256x256 2.160      33.168         MY
+``u_dp.g_group[0].u_sum_even/odd``  fakeram7_64x256  60.602     101.424, 2.160 R0
+``u_dp.g_group[1].u_sum_even/odd``  fakeram7_64x256  93.852     101.424, 2.160 MY
+``u_dp.g_group[2].u_sum_even/odd``  fakeram7_64x256  173.570    101.424, 2.160 R0
+``u_dp.g_group[3].u_sum_even/odd``  fakeram7_64x256  206.820    101.424, 2.160 MY
+``u_chan_ram.u_macro``              fakeram7_256x256 265.356    33.168         R0
+=================================== ================ ========== ============== ===========
+
+The macros obstruct M1 to M4, and each summary macro has its 521 signal pins
+on one vertical edge on M4. The pins of a channel leave on M6 over the macros
+beside it, within each pin window's height, and the rest run along the
+channel on M3, M5 and M7 to the slice band, past every window nearer the
+band. ``scripts/floorplan_budget.py`` counts this for every channel and row
+(``make compact-budget``), with the tracks that the router may use on each
+layer (all of M3 and M6, 85% of M5 and M7) and less the power straps:
+
+=============== ======= ===== ================================= ============
+Channel         Width   Wires Tightest point, wires on tracks   Tracks left
+=============== ======= ===== ================================= ============
+west, north     25.2 um 590   read window, 119 on 1,338         1,219
+middle, north   46.5 um 1,042 read window, 414 on 2,500         2,086
+east, north     25.3 um 590   read window, 119 on 1,345         1,226
+west, south     25.2 um 631   lower windows, 104 on 1,338       1,234
+middle, south   46.5 um 1,042 band edge, 416 on 2,500           2,084
+east, south     25.3 um 631   lower windows, 104 on 1,345       1,241
+=============== ======= ===== ================================= ============
+
+The middle channel takes the pins of two macros in each row, so it is about
+twice as wide as the outer channels. In the north row its read
+window sends 512 wires into 12.3 um, of which 304 leave on M6 over the two
+macros and 208 along the channel. The same count reproduces the figures of
+design review row R24 for a single north row, where the channels are 5.5 um
+wide and the read window alone needs 86% of their tracks.
+
+The macro rows end at y = 48.96 and 101.42 um, which leaves 50.5 um between
+their halos. The 16 slice bands take 11 rows each (2.97 um), 47.5 um from
+y = 51.30 to 98.82 um, in place of 16 rows in release 1.0 (``SLICE_ROWS``).
+Every band holds its lane's 784 slice registers, 12,544 in all, across the
+four group columns.
+
+The other units stand in the channels and corners, near their pins:
+
+* The register port's ``reg_clk`` registers and ``u_reg_rst_sync`` are held
+  in the region 20 um deep at the west pins, below the edge-sign memory, and
+  the register file stands beside them in the south-west corner and the west
+  channel's south end.
+* The scheduler fills the south end of the middle channel, and the monitor
+  and the corrected-bit count spread over the band, where their inputs are.
+* The loader and the unloader stand in the south-east corner and the east
+  channel's south end, below the channel memory and its stream pins.
+* The core reset synchronizer stands in the stream corner between
+  ``out_valid`` (x = 281.2 um) and ``in_ready`` (x = 295.6 um), at
+  x = 288.08 um (``RESET_SYNC_X``). Every south pin moves 25.92 um west with
+  the die's east edge, and keeps release 1.0's pitch of 0.144 um, from
+  x = 268.38 to 295.60 um. The 96 west pins keep their two groups, the
+  register port, clocks and resets below the edge-sign memory and the scan
+  pins above it.
+
+The macros take their clock two buffer levels above the register leaves, as
+in release 1.0 (``MACRO_LEAD_LEVELS``): the third level of the 1,200 MHz
+grade was for its faster logic. At 1.0 ns no macro input missed the hold
+margin before repair at placement seeds 1 and 3, and at seed 2 hold repair
+mended the 154 that did (worst -9.2 ps) with the rest.
+
+Densities
+~~~~~~~~~
+
+The band's density was estimated from the netlist before the first
+placement, with the slice registers at their sites, the rest of the datapath
+in the band and the other units spread over the channels and corners, and
+measured on the placed layout (``make compact-budget``):
+
+==================== ========= ======== ========
+Region               Free, um2 Estimate Placed
+==================== ========= ======== ========
+slice band           11,402    65.2%    69.0%
+south middle channel 2,030     9.2%     19.2%
+south west channel   1,013     9.2%     19.7%
+south east channel   1,018     9.2%     14.3%
+south-west corner    1,058     9.2%     12.8%
+south-east corner    1,058     9.2%     9.0%
+north channels       4,061     9.2%     0.6 to 5.9%
+core                 23,759    36.1%    37.7%
+==================== ========= ======== ========
+
+Release 1.0's band measures 48.9% on the same count. The band rises from
+about half full to more than two thirds, and the placed figure exceeds the
+estimate by the buffers that placement adds. The units outside the band
+gather in the south channels and corners, by their pins, and leave the north
+ones nearly empty. The global route's congestion map
+(``make compact-congestion``) shows the crowded gcells in the band in front
+of the macros' pin edges, as in release 1.0 but more of them: 5.8% of the die
+is over capacity in some layer, against 3.1% in release 1.0.
+
+Spare cells, grid and tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters follow release 1.3's rule, one for every 32 um2 of the
+ECO units' logic. The first layout of this netlist held 972.6 um2 of that
+logic, so the derivative has 31 clusters (558 cells, ``SPARE_CLUSTERS``),
+placed by the same reach of 14 um.
+
+The supply grid is ``flow/pdn.tcl`` unchanged on the new core. Its M9 straps,
+1.6 um wide at a pitch of 10.8 um, run the height of the core and are the
+block's supply pins: 27 for VDD and 28 for VSS, against 30 of each in release
+1.0.
+
+The setup repair after the clock tree runs without cell moves
+(``PNR_COMPACT_TREE_SETUP_ARGS`` in ``tools/``). Its moves along late paths
+carried two registers of the corrected-bit count 12 and 14 um at one
+placement seed, past the 6 um that the spare reach leaves for later moves.
+Sizing and buffering met setup there instead.
