@@ -17,6 +17,67 @@ The views described here are those of layout run r09, which their headers
 name. The whole sign-off run r09, from a clean checkout, gave ``SIGNOFF PASS``. Figures that
 rest on the macros' typical-only models are marked as estimates.
 
+Release 2.0, the compact derivative
+-----------------------------------
+
+Release 2.0 has release 1.4's function at 1.0 GHz in a die of
+300.78 x 150.39 um (45,234 um2), 15% smaller than releases 1.0 to 1.4. Take
+it where a controller holds four decoders and needs the area. ``REVISION``
+reads 0x0000_0104, and the registers, the counter clear and the behaviour at
+the ports are release 1.4's. The block is a new part, not a drop-in
+replacement: its outline, pin positions, supply pins and abstract differ from
+every earlier release, so a top that holds releases 1.0 to 1.4 must be
+floorplanned again for it. The ports, their edges and their order along each
+edge are release 1.0's.
+
+Its views are built by ``make compact-views`` into
+``build/compact/views/``, and the abstract and the timing models are committed
+as ``views/lastovo_2_0.lef``, ``views/lastovo_2_0_ss.lib`` and
+``views/lastovo_2_0_ff.lib``. The models carry the block's 5% derates in their
+delay arcs, as release 1.3's do, so do not derate them again at the top. The
+list of the 31 spare clusters (558 cells) is ``spares.csv`` in
+``build/compact/flow/final/``.
+
+The pins keep their layers and pitches and move with the edges:
+
+============================== ============ ========================== ==========================
+Pins                           Edge, layer  Releases 1.0 to 1.4        Release 2.0
+============================== ============ ========================== ==========================
+Streams and status (190)       south, M5    x = 294.30 to 321.52 um    x = 268.38 to 295.60 um
+Register port, clocks, resets  west, M4     y = 3.52 to 37.21 um       y = 4.04 to 30.25 um
+(79)
+Scan enable and chains (17)    west, M4     y = 126.01 to 159.80 um    y = 119.34 to 146.99 um
+``VDD`` straps                 M9           30, x = 6.66 to 319.86 um  27, x = 6.66 to 287.46 um
+``VSS`` straps                 M9           30, x = 4.06 to 317.26 um  28, x = 4.06 to 295.66 um
+============================== ============ ========================== ==========================
+
+The supply straps are 1.6 um wide at a pitch of 10.8 um and run the height of
+the core (y = 2.15 to 148.24 um), so the top's grid joins them as before.
+
+The sign-off run r36 gave these figures, against release 1.4's in run r33.
+Release 1.4 runs ``clk`` at 833 ps and release 2.0 at 1,000 ps, so the
+slacks are not a like-for-like comparison of the layouts:
+
+================================== ======================== ========================
+Figure                             Release 1.4 (833 ps)     Release 2.0 (1,000 ps)
+================================== ======================== ========================
+Power, sustained workload          104.3 mW (estimate)      90.4 mW (estimate)
+Static IR drop                     0.46%                    0.55%
+``clk`` mean arrival at SS         315.2 ps                 292.4 ps
+``clk`` skew / port skew at SS     49.0 / 29.4 ps           25.5 / 17.6 ps
+``reg_clk`` mean arrival at SS     76.8 ps                  81.7 ps
+Worst input setup at SS            +24.1 ps (``out_ready``) +112.3 ps (``out_ready``)
+Worst output setup at SS           +97.3 ps (``in_ready``)  +252.7 ps (``in_ready``)
+Worst output hold at FF            +41.0 ps (``scan_out``)  +54.5 ps (``scan_out``)
+Worst hold at FF, inside the block +4.0 ps                  +3.8 ps
+================================== ======================== ========================
+
+Against release 1.4's models, the largest clock latency is 38 ps shorter at
+SS, the stream outputs' clock to output is up to 81 ps shorter, and the
+register port's read data is up to 105 ps later, well inside its 1.8 ns
+budget. Time the block's ports for hold in the chip's flat timing too, as for
+releases 1.2 to 1.4, since the block keeps under 4 ps of hold margin inside.
+
 Release 1.4, the counter clear
 ------------------------------
 
