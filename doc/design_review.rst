@@ -9,8 +9,9 @@ result where a run has been made, and says "not yet run" otherwise. Rows R12
 and R13 were found in a second reading of the plan and the requirements, made
 after the RTL was written, rows R14 to R17 in a reading of the plan for
 the 1,200 MHz grade, rows R18 and R19 in a reading of the grade's
-sign-off runs, and rows R20 to R23 in a reading of the plan for the spare
-cells of release 1.3 and the metal-only ECO of release 1.4.
+sign-off runs, rows R20 to R23 in a reading of the plan for the spare
+cells of release 1.3 and the metal-only ECO of release 1.4, and rows R24 and
+R25 in a reading of the plan for the compact derivative, release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +372,40 @@ cells of release 1.3 and the metal-only ECO of release 1.4.
        ``dont_touch`` after the tree, since repair swapped them to RVT, and
        ``make spares-check-final`` finds all 576 spares held in the final
        database.
+   * - R24
+     - The summary macros' pins can't escape a single north row. The macros
+       obstruct M1 to M4, not M1 to M3, and each has 521 signal pins on one
+       vertical edge on M4 at every track. Eight macros take 266 um of a
+       288 um core, so each of four channels is about 5.5 um wide and receives
+       1,042 pin wires, 512 of them in one 12.2 um read-data window. After the
+       287 usable M6 tracks over the two macros, 225 wires remain for 263
+       usable vertical tracks (86%), before clock, address and power, and the
+       write window's wires have to pass the read window.
+     - high
+     - Release 1.0's two-row arrangement is kept and compressed, with pin
+       channels of about 25 to 46 um, and the die target is set 15% below
+       release 1.0's, so that the slice band keeps about 50 um. Any other
+       arrangement shows its pin-escape count in the specification.
+     - The specification's pin-escape count (section The compact derivative,
+       ``make compact-budget``) leaves at least 2,084 usable vertical tracks
+       in the middle channel and 1,219 in the outer ones, and reproduces this
+       row's figures within one track for the single row. The one floorplan
+       tried ended global route with one overflowing track and 6.6% of the die
+       over capacity, and routed with no violation at seeds 1, 2 and 3 (run
+       r35, congestion map ``doc/congestion_2_0.png``). The sign-off routing
+       check passed (run r36).
+   * - R25
+     - The derivative's die target stood only in its own configuration, which
+       the project writes, and 42,700 um2 is 19.99% below 53,366 um2, not 20%.
+       The included limits hold only ``die_area_um2`` at most 53,400, which a
+       smaller die meets, so they do not hold release 1.0's outline either.
+     - medium
+     - A locked limits file of the derivative's own,
+       ``signoff/lastovo_compact.limits.toml``, with release 1.0's limits and
+       ``die_area_um2`` at most 45,360 (0.85 x 53,366.4 = 45,361.4, rounded
+       down).
+     - The sign-off configuration ``lastovo_compact`` includes the locked
+       limits, and its goal check found the die at 45,234 um2 (run r36).
 
 Mutants that no port sequence shows
 -----------------------------------
