@@ -281,3 +281,19 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - not routed again
      - not routed again
      - as before
+   * - `r35 <r35_release_2_0_layout.rst>`_
+     - release 2.0 in the compact outline: three trials on one floorplan, the spare count from its own netlist and the tree's setup repair without cell moves; seeds 1, 2 and 3 meet setup and hold
+     - +112.2, +98.3 and +103.3 (router)
+     - 0
+     - +5.3, +5.1 and +5.2 (router)
+     - 1 at global route, 0 after
+     - 0
+     - 9,258 (57,351 cells)
+   * - `r36 <r36_release_2_0_signoff.rst>`_
+     - release 2.0's first whole sign-off run in the working tree: every check passes but record, which then got its row
+     - +112.3 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 9,258 (57,351 cells)
