@@ -10,7 +10,7 @@ the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-2.0     not yet           ``make release``             r35, r36             the latest
+2.0     cf54b28           ``make release``             r35, r36, r37        the latest
 1.4     af0bfa3           ``make release-1.4`` (at     r27, r29, r31, r33   the commit that
                           af0bfa3: ``make release``)                        adds run r33
 1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30, r33   the commit that
@@ -47,6 +47,10 @@ release 1.3's flow with 31 spare clusters, in a die of 300.78 x 150.39 um
 (45,234 um2), and meets setup and hold at placement seeds 1, 2 and 3 (run
 r35). Its first whole sign-off run passed every check but ``record``, which
 needed its first row in ``runs/signoff.csv`` (run r36).
+
+Release 2.0 is signed off at commit cf54b28: ``make release`` on a fresh
+clone with an empty build folder gave ``SIGNOFF PASS lastovo_compact: 31
+passed`` with the release bars, and every own check passed (run r37).
 
 Release 1.4, the counter clear as a metal-only ECO
 --------------------------------------------------

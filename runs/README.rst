@@ -297,3 +297,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,258 (57,351 cells)
+   * - `r37 <r37_release_2_0.rst>`_
+     - make release of release 2.0 from a clean checkout of cf54b28: SIGNOFF PASS with the release bars, every own check passes
+     - +112.3 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 9,258 (57,351 cells)

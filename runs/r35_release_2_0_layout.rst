@@ -21,6 +21,13 @@ point, the middle channel's north read window, carries 414 wires on 2,500
 usable vertical tracks, so no channel comes near its tracks. The estimate
 put the slice band at 65.2% and the placed layout measured 69.0%.
 
+Both reports stop on input they can't read. ``scripts/floorplan_budget.py``
+failed on release 1.0's DEF given with the derivative's outline, on a DEF
+without its supply nets and on a macro view with one pin moved off its edge.
+``scripts/congestion_map.py`` failed on this run's guides given with release
+1.0's DEF (4,553 nets missing), on an unparsed guide line and on an empty
+guide file.
+
 Trials
 ------
 

@@ -16,7 +16,8 @@ sign-off configuration: 1.0 (`lastovo`), 1.1 (`lastovo_eco`), 1.2
 
 Release 2.0, the compact derivative, has release 1.4's function at 1.0 GHz
 in a die 15% smaller than release 1.0's, and it is a new part rather than a
-drop-in replacement. The picture shows its layout by unit and by lane slice
+drop-in replacement. It is signed off at commit cf54b28 (run
+[r37](runs/r37_release_2_0.rst)). The picture shows its layout by unit and by lane slice
 (run [r35](runs/r35_release_2_0_layout.rst)), and the pictures of releases
 1.0, 1.2 and 1.3 are in `doc/` beside it.
 
@@ -30,7 +31,7 @@ give the history of each release.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 2.0 |
 |---|---|---|---|---|---|---|---|
-| Figures from run | | [r10](runs/r10_release_1_0.rst) | [r12](runs/r12_release_1_1_eco.rst) | [r23](runs/r23_release_1_2.rst) | [r28](runs/r28_release_1_3.rst) | [r31](runs/r31_release_1_4.rst) | [r36](runs/r36_release_2_0_signoff.rst) |
+| Figures from run | | [r10](runs/r10_release_1_0.rst) | [r12](runs/r12_release_1_1_eco.rst) | [r23](runs/r23_release_1_2.rst) | [r28](runs/r28_release_1_3.rst) | [r31](runs/r31_release_1_4.rst) | [r37](runs/r37_release_2_0.rst) |
 | Core clock | 1.0 GHz (1.2 to 1.4: 833 ps) at SS, 30 ps uncertainty, 5% OCV | setup WNS +90.8 ps, TNS 0 | +78.1 ps, TNS 0 | +39.1 ps, TNS 0 | +24.1 ps, TNS 0 | +24.1 ps, TNS 0 | +112.3 ps, TNS 0 |
 | Hold | met at FF, 8 ps uncertainty | hold WNS +3.0 ps | +3.0 ps | +4.0 ps | +4.0 ps | +4.0 ps | +3.8 ps |
 | Scan shift | 200 MHz, met at SS | setup WNS +262.7 ps | +241.2 ps | +212.0 ps | — | — | +279.2 ps |
@@ -53,7 +54,7 @@ give the history of each release.
 | Testbench | every run passes | — | — | at 833 ps 12 runs, 24 gate-level items on both netlists, 630/630 lines, 270/270 branches, mutants 29/30 and control mutants 16/20 | 12 runs, 24 gate-level items, the same coverage and mutants | 12 runs with the clear checks, 24 gate-level items, the same coverage and mutants, 13 of 13 line mutants ([r32](runs/r32_exception_ends_and_models.rst)) | at 1,000 ps 12 runs, 24 gate-level items, 630/630 lines, 270/270 branches, mutants 29/30 and 16/20 |
 | Static IR drop | at most 2% per rail | 0.35% (estimate) | 0.36% (estimate) | 0.49% (estimate) | — | — | 0.55% (estimate) |
 | Power | none given | 90.2 mW in the sustained workload (estimate) | 90.5 mW (estimate) | 104.1 mW (estimate) | 104.3 mW (estimate) | 104.3 mW (estimate) | 90.4 mW (estimate) |
-| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars, own checks pass | the same ([r13](runs/r13_release_1_1.rst)) | the same | the same | the same | every check but `record` passes (r36) |
+| Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars, own checks pass | the same ([r13](runs/r13_release_1_1.rst)) | the same | the same | the same | `SIGNOFF PASS` with the release bars, own checks pass |
 
 ## What is closed and what is open
 
@@ -63,12 +64,11 @@ Closed:
 * Release 1.1: the two registers with their patches, the scripted ECO on release 1.0's routed database with its frozen check and goals, and the views with release 1.0's abstract ([r12](runs/r12_release_1_1_eco.rst), [r13](runs/r13_release_1_1.rst), [r14](runs/r14_signoff_both_releases.rst)).
 * Release 1.2: the specification's section on the grade with review rows R14 to R19, the grade's budgets ([r15](runs/r15_grade_budgets.rst)) and synchronizer MTBF ([r16](runs/r16_synchronizer_mtbf.rst)), the bench at any `clk` period ([r21](runs/r21_bench_any_period.rst)), the register port at its pins ([r22](runs/r22_register_port_region.rst)), and the layout, views and sign-off ([r23](runs/r23_release_1_2.rst), [r24](runs/r24_signoff_three_releases.rst)).
 * Release 1.3: the cause of the seed-3 miss ([r25](runs/r25_seed_three.rst)), the spares with their check, the layout at three seeds and the derated models ([r26](runs/r26_release_1_3_layout.rst)), sign-off ([r28](runs/r28_release_1_3.rst)) and the tree step as a hook ([r34](runs/r34_tree_step_hook.rst)).
-* Release 2.0: the specification's section on the derivative with its outline, pin-escape count and densities, the layout in its first floorplan at three seeds with its congestion map ([r35](runs/r35_release_2_0_layout.rst)), its views, review rows R24 and R25, and its first whole sign-off run ([r36](runs/r36_release_2_0_signoff.rst)). Synthesis of every patched copy runs one shared rule, and the netlists of releases 1.1 to 1.4 came out byte-equal ([r36](runs/r36_release_2_0_signoff.rst)).
+* Release 2.0: the specification's section on the derivative with its outline, pin-escape count and densities, the layout in its first floorplan at three seeds with its congestion map ([r35](runs/r35_release_2_0_layout.rst)), its views, review rows R24 and R25, its first whole sign-off run ([r36](runs/r36_release_2_0_signoff.rst)), and sign-off with the release bars at cf54b28 ([r37](runs/r37_release_2_0.rst)). Synthesis of every patched copy runs one shared rule, and the netlists of releases 1.1 to 1.4 came out byte-equal ([r36](runs/r36_release_2_0_signoff.rst)).
 * Release 1.4: the counter clear, its netlist change on spares with its routing and proofs ([r27](runs/r27_release_1_4_eco.rst)), sign-off ([r31](runs/r31_release_1_4.rst)), the endpoints of each exception and the line mutants of each run ([r32](runs/r32_exception_ends_and_models.rst)), and `make signoff` of all five releases ([r33](runs/r33_signoff_five_releases.rst)).
 
 Open:
 
-* Release 2.0 passes every check of its first sign-off run but `record`, which needed its first row in `runs/signoff.csv` ([r36](runs/r36_release_2_0_signoff.rst)); its release run from a clean checkout follows.
 * Release 2.0's spare reach relies on the tree's setup repair running without cell moves; with them, two registers ended 22.0 um from their cluster at seed 3 ([r35](runs/r35_release_2_0_layout.rst)).
 * Release 2.0's slice band is 69% full and 6.6% of its die is over the router's capacity at global route, against 2.9% in release 1.0, which leaves less room for a later ECO's wires ([r35](runs/r35_release_2_0_layout.rst)). Sign-off ran at the flow's seed only.
 * Release 2.0's synchronizer MTBF was not computed again; its 1.0 GHz clock leaves more resolution time than the grade's ([r16](runs/r16_synchronizer_mtbf.rst)).
