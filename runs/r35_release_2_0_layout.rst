@@ -108,5 +108,25 @@ spare cells held), the equivalence proof, the shift of all eight chains
 release 1.4's bench at 1.0 ns (``FIGURE iteration_cycles 1085``). ``make
 compact-views`` wrote the views with the header of run r35.
 
+Synchronizer MTBF
+-----------------
+
+``python3 scripts/mtbf.py --def build/compact/flow/final/lastovo.def`` found
+the five first stages on the masters of run r16 and simulated them again at
+SS (188 circuit runs, 172 s). At the derivative's ``clk`` period of 1,000 ps
+the lowest MTBF is that of ``u_regport.u_request_sync``:
+
+.. code-block:: text
+
+    synchronizer               source      clock      edges/s  t_r 1000   MTBF (y)   4 blocks
+    u_rst_sync                 rst_n       clk              2     881.5     4.2e26     1.0e26
+    u_regport.u_request_sync   request     clk       8.33e+07     866.2     5.7e17     1.4e17
+    all five                                                                5.7e17     1.4e17
+    MTBF PASS in 172 s
+
+As in run r16, the resolution time is the period less the 30 ps
+uncertainty, the simulated delay to the second stage's D with 1 fF of wire,
+and the library's setup time, so the layout's own QN wires are not in it.
+
 The layout picture is ``doc/layout_2_0.png``. Only the flow's seed was
 signed off; seeds 2 and 3 were judged at the router's final report.

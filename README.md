@@ -50,7 +50,7 @@ give the history of each release.
 | SLVT share | at most 32% of cells | 1.3% | 1.3% | 4.7% | 10.5% | 10.5% | 2.6% |
 | Scan | eight balanced chains that shift | 8 chains of 1,777 to 1,778 flops and one lockup latch, all shift in simulation | 8 chains of 1,788 to 1,789 flops, all shift | 8 chains of 1,788 to 1,789 flops, all shift | — | — | 8 chains of 1,788 to 1,789 flops, all shift |
 | Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | — | — | — | — | signals on M2 to M7, no router or DRC violation |
-| Synchronizers | stages abutted, MTBF given | — | — | all five pairs abutted with no buffer, lowest MTBF 1.4e11 years for four blocks ([r16](runs/r16_synchronizer_mtbf.rst)) | — | — | all five pairs abutted with no buffer, MTBF not computed again |
+| Synchronizers | stages abutted, MTBF given | — | — | all five pairs abutted with no buffer, lowest MTBF 1.4e11 years for four blocks ([r16](runs/r16_synchronizer_mtbf.rst)) | — | — | all five pairs abutted with no buffer, lowest MTBF 1.4e17 years for four blocks ([r35](runs/r35_release_2_0_layout.rst)) |
 | Testbench | every run passes | — | — | at 833 ps 12 runs, 24 gate-level items on both netlists, 630/630 lines, 270/270 branches, mutants 29/30 and control mutants 16/20 | 12 runs, 24 gate-level items, the same coverage and mutants | 12 runs with the clear checks, 24 gate-level items, the same coverage and mutants, 13 of 13 line mutants ([r32](runs/r32_exception_ends_and_models.rst)) | at 1,000 ps 12 runs, 24 gate-level items, 630/630 lines, 270/270 branches, mutants 29/30 and 16/20 |
 | Static IR drop | at most 2% per rail | 0.35% (estimate) | 0.36% (estimate) | 0.49% (estimate) | — | — | 0.55% (estimate) |
 | Power | none given | 90.2 mW in the sustained workload (estimate) | 90.5 mW (estimate) | 104.1 mW (estimate) | 104.3 mW (estimate) | 104.3 mW (estimate) | 90.4 mW (estimate) |
@@ -71,7 +71,6 @@ Open:
 
 * Release 2.0's spare reach relies on the tree's setup repair running without cell moves; with them, two registers ended 22.0 um from their cluster at seed 3 ([r35](runs/r35_release_2_0_layout.rst)).
 * Release 2.0's slice band is 69% full and 6.6% of its die is over the router's capacity at global route, against 2.9% in release 1.0, which leaves less room for a later ECO's wires ([r35](runs/r35_release_2_0_layout.rst)). Sign-off ran at the flow's seed only.
-* Release 2.0's synchronizer MTBF was not computed again; its 1.0 GHz clock leaves more resolution time than the grade's ([r16](runs/r16_synchronizer_mtbf.rst)).
 * The 16-bit row summary keeps one ordinal (design review, row R12), so in 64 codewords per level the decoder misses 3 and 59 at a noise deviation of 0.44 and 0.46, against 0 and 8 for full offset min-sum (`make frame-errors`).
 * Power, IR drop and the timing of macro paths are estimates, because the SRAM macros have typical-only timing views.
 * The timing models of releases 1.0 to 1.2 carry no derate on their clock to output arcs, and no chip-level run has used any release's views yet.
