@@ -10,22 +10,29 @@ the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-2.0     cf54b28           ``make release``             r35, r36, r37        the latest
-1.4     af0bfa3           ``make release-1.4`` (at     r27, r29, r31, r33   the commit that
-                          af0bfa3: ``make release``)                        adds run r33
-1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30, r33   the commit that
-                          f776a5b: ``make release``)                        adds run r33
-1.2     e285682           ``make release-1.2`` (at     r22, r23, r24, r33   the commit that
-                          e285682: ``make release``)                        adds run r24
+2.0     cf54b28           ``make release``             r35, r36, r37, r38   the commit that
+                                                                            adds run r38
+1.4     af0bfa3           ``make release-1.4`` (at     r27, r29, r31, r33,  the commit that
+                          af0bfa3: ``make release``)   r38                  adds run r33
+1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30, r33,  the commit that
+                          f776a5b: ``make release``)   r38                  adds run r33
+1.2     e285682           ``make release-1.2`` (at     r22, r23, r24, r33,  the commit that
+                          e285682: ``make release``)   r38                  adds run r24
 1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20,  the commit that
-                          39aa394: ``make release``)   r24, r33             adds run r14
+                          39aa394: ``make release``)   r24, r33, r38        adds run r14
 1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r20,  ec4cccb
-                          fe0fdf6: ``make release``)   r24, r33
+                          fe0fdf6: ``make release``)   r24, r33, r38
 ======= ================= ============================ ==================== ================
 
-Releases 1.0 to 1.4 pass ``make signoff`` together. Run r33, ``make signoff
-SIGNOFF_ARGS=--release`` on a fresh clone of 34f14a3 with an empty build
+All six releases pass ``make signoff`` together. Run r38, ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of cf54b28 with an empty build
 folder, gave ``SIGNOFF PASS`` with the release bars for ``lastovo``,
+``lastovo_eco``, ``lastovo_1200``, ``lastovo_spares``, ``lastovo_metal`` and
+``lastovo_compact``, every own check passed on each layout, and the final
+DEFs of releases 1.0 to 1.4 were byte-equal to run r33's.
+
+Before release 2.0, run r33 (``make signoff SIGNOFF_ARGS=--release`` on a
+fresh clone of 34f14a3 with an empty build folder) gave ``SIGNOFF PASS`` with the release bars for ``lastovo``,
 ``lastovo_eco``, ``lastovo_1200``, ``lastovo_spares`` and ``lastovo_metal``.
 Every own check passed on each layout, and the final DEFs were byte-equal to
 those of runs r24 (releases 1.0 to 1.2), r28 (1.3) and r31 (1.4). An earlier
@@ -50,7 +57,9 @@ needed its first row in ``runs/signoff.csv`` (run r36).
 
 Release 2.0 is signed off at commit cf54b28: ``make release`` on a fresh
 clone with an empty build folder gave ``SIGNOFF PASS lastovo_compact: 31
-passed`` with the release bars, and every own check passed (run r37).
+passed`` with the release bars, and every own check passed (run r37). Its
+synchronizer MTBF at 1,000 ps is at least 1.4e17 years for four blocks (run
+r35).
 
 Release 1.4, the counter clear as a metal-only ECO
 --------------------------------------------------

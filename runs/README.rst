@@ -305,3 +305,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,258 (57,351 cells)
+   * - `r38 <r38_signoff_six_releases.rst>`_
+     - make signoff of the six releases with the release bars from a clean checkout of cf54b28: SIGNOFF PASS for 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0, every own check passes, final DEFs of 1.0 to 1.4 equal run r33's
+     - +90.8, +78.1, +39.1, +24.1, +24.1 and +112.3 (sign-off)
+     - 0
+     - +3.0, +3.0, +4.0, +4.0, +4.0 and +3.8 (sign-off)
+     - 0
+     - 0
+     - 9,082, 9,156, 9,245, 9,353, 9,353 and 9,258
