@@ -64,8 +64,8 @@ Closed:
 * Release 1.1: the two registers with their patches, the scripted ECO on release 1.0's routed database with its frozen check and goals, and the views with release 1.0's abstract ([r12](runs/r12_release_1_1_eco.rst), [r13](runs/r13_release_1_1.rst), [r14](runs/r14_signoff_both_releases.rst)).
 * Release 1.2: the specification's section on the grade with review rows R14 to R19, the grade's budgets ([r15](runs/r15_grade_budgets.rst)) and synchronizer MTBF ([r16](runs/r16_synchronizer_mtbf.rst)), the bench at any `clk` period ([r21](runs/r21_bench_any_period.rst)), the register port at its pins ([r22](runs/r22_register_port_region.rst)), and the layout, views and sign-off ([r23](runs/r23_release_1_2.rst), [r24](runs/r24_signoff_three_releases.rst)).
 * Release 1.3: the cause of the seed-3 miss ([r25](runs/r25_seed_three.rst)), the spares with their check, the layout at three seeds and the derated models ([r26](runs/r26_release_1_3_layout.rst)), sign-off ([r28](runs/r28_release_1_3.rst)) and the tree step as a hook ([r34](runs/r34_tree_step_hook.rst)).
-* Release 2.0: the specification's section on the derivative with its outline, pin-escape count and densities, the layout in its first floorplan at three seeds with its congestion map ([r35](runs/r35_release_2_0_layout.rst)), its views, review rows R24 and R25, its first whole sign-off run ([r36](runs/r36_release_2_0_signoff.rst)), sign-off with the release bars at cf54b28 ([r37](runs/r37_release_2_0.rst)), and `make signoff` of all six releases from one clean checkout with the DEFs of 1.0 to 1.4 unchanged ([r38](runs/r38_signoff_six_releases.rst)). Synthesis of every patched copy runs one shared rule, and the netlists of releases 1.1 to 1.4 came out byte-equal ([r36](runs/r36_release_2_0_signoff.rst)).
 * Release 1.4: the counter clear, its netlist change on spares with its routing and proofs ([r27](runs/r27_release_1_4_eco.rst)), sign-off ([r31](runs/r31_release_1_4.rst)), the endpoints of each exception and the line mutants of each run ([r32](runs/r32_exception_ends_and_models.rst)), and `make signoff` of all five releases ([r33](runs/r33_signoff_five_releases.rst)).
+* Release 2.0: the specification's section on the derivative with its outline, pin-escape count and densities, the layout in its first floorplan at three seeds with its congestion map ([r35](runs/r35_release_2_0_layout.rst)), its views, review rows R24 and R25, its first whole sign-off run ([r36](runs/r36_release_2_0_signoff.rst)), sign-off with the release bars at cf54b28 ([r37](runs/r37_release_2_0.rst)), and `make signoff` of all six releases from one clean checkout with the DEFs of 1.0 to 1.4 unchanged ([r38](runs/r38_signoff_six_releases.rst)). Synthesis of every patched copy runs one shared rule, and the netlists of releases 1.1 to 1.4 came out byte-equal ([r36](runs/r36_release_2_0_signoff.rst)).
 
 Open:
 
@@ -90,6 +90,7 @@ Open:
 * Release 1.4's changed nets are held to M2 to M5 by their routing range under an M7 top layer, because with M5 as top layer the router removed their M6 wire, and nine wire ends of two kept branches stay open ([r27](runs/r27_release_1_4_eco.rst)).
 * Release 1.4's models are up to 9.2 ps more pessimistic on clock latency than 1.3's for the same layout, and which is nearer sign-off was not measured beyond the mean clock arrival ([r32](runs/r32_exception_ends_and_models.rst)).
 * Release 1.4's edited netlist is proved against the resynthesized netlist, because a proof against the RTL gave no answer ([r27](runs/r27_release_1_4_eco.rst)).
+* The make rules of each release's layout checks, checks netlist and own checks repeat in `grade/grade.mk`, `spares/spares.mk` and `compact/compact.mk` with other folders; only the synthesis rule is shared.
 * The bench runner's `--quick-build` option is not in the locked option table of the testbench guide.
 * Release 1.2's SLVT estimate of review row R16 was made while the grade's first layout ran ([r15](runs/r15_grade_budgets.rst)), and the MTBF assumes abutted flip-flops with 1 fF of wire, at SS only, without the grade's extracted QN nets ([r16](runs/r16_synchronizer_mtbf.rst)).
 
@@ -113,9 +114,8 @@ with its checks and early sign-off run (`make compact-ci`), and release 1.4's
 model tests and lock, design and bench checks, with the bench at 833 ps.
 Release 2.0's layout runs release 1.3's flow with the spares, so release 1.3's
 own layout, like release 1.2's layout and its bench at 833 ps, runs only in
-`make signoff`. CI took 15 minutes on 15 cores from a fresh clone of
-a77584c, with an empty HOME, while a sign-off run of four jobs shared the
-machine.
+`make signoff`. CI took 16 minutes on 15 cores from a fresh clone of
+3099c96, with an empty HOME, alone on the machine.
 
 | Target | What it does |
 |---|---|
