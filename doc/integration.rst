@@ -392,12 +392,13 @@ Target                  What it does
 ``make grade-views``    builds the views of release 1.2, the 1,200 MHz grade, into
                         ``build/grade/views/``, and fails when its abstract differs from
                         release 1.0's
-``make signoff``        builds the three layouts and their views, then runs the whole
-                        sign-off run and the project's own checks on each routed design
-``make release``        judges release 1.2 with the release bars, in which nothing may be
+``make signoff``        builds the six layouts, of releases 1.0 to 1.4 and 2.0, and their
+                        views, then runs the whole sign-off run and the project's own
+                        checks on each routed design
+``make release``        judges release 2.0 with the release bars, in which nothing may be
                         open, runs its own checks and lists its views again
-``make release-1.1``,   the same for releases 1.1 and 1.0
-``make release-1.0``
+``make release-1.4``    the same for releases 1.4, 1.3, 1.2, 1.1 and 1.0
+to ``make release-1.0``
 ======================= ==================================================================
 
 A whole sign-off run fails when the committed abstract and models differ
@@ -464,8 +465,9 @@ Power-on and shut-down order
    unknown, and the status outputs until just after A + 3.
 #. Release the two resets in either order. After a core reset the core waits
    32 ``clk`` cycles before it performs a register request, and after a
-   register-port reset the front end waits 4 ``reg_clk`` cycles, so the first
-   access after power-on takes about 14 ``reg_clk`` cycles. A request raised
+   register-port reset the front end waits 4 ``reg_clk`` cycles, so ``reg_ack``
+   of a request raised at the release is seen at the 15th to 18th rising
+   ``reg_clk`` edge after it. A request raised
    while the core is still in reset waits until it is out.
 #. Program the registers where you need values other than the reset ones,
    then send the first codeword.
@@ -474,8 +476,8 @@ Either reset may be asserted alone at any time in operation. The
 specification defines no behaviour for a clock that stops while its domain is
 out of reset, so assert the domain's reset across at least two rising edges
 before you stop its clock, and start the clock again before you release the
-reset. A register access is performed in the ``clk`` domain, so ``reg_ack``
-does not rise while ``clk`` is stopped.
+reset. A register access is performed in the ``clk`` domain, so a request that
+the core side has not performed is not acknowledged while ``clk`` is stopped.
 
 Register programming
 ~~~~~~~~~~~~~~~~~~~~

@@ -54,7 +54,8 @@ and block column ``b`` arrives in beats ``4b`` to ``4b + 3``. ``in_last`` must b
   reports a frame error, and the next beat is beat 0 of a new codeword.
 
 The block holds one codeword at a time. ``in_ready`` stays low from the last
-beat of a codeword until its payload has left, and during decode. While a
+beat of a codeword until its payload has left, and during decode. It rises
+just after the edge that takes the last payload beat. While a
 block column is being loaded, ``in_ready`` is high at most about every other
 cycle. The beat is held by the sender while ``in_valid`` is high and
 ``in_ready`` is low.
@@ -64,8 +65,10 @@ Output stream and status
 
 The payload is 224 beats of the hard decisions of block columns 0 to 111. The
 two beats of a block column leave in consecutive cycles while ``out_ready`` is
-high, and the next column follows a few cycles later, once its hard decisions
-are read, so the payload leaves at most one beat every two cycles on average.
+high, and the next column follows once its hard decisions are read. With
+``out_ready`` held high, a column's first beat follows the previous column's
+second beat by 5 cycles, at 16 and at 8 lanes, so a payload leaves in 667
+cycles from its first beat to its last.
 ``out_data`` and ``out_last`` are held while ``out_valid`` is high and
 ``out_ready`` is low. ``out_ready`` may be low for any number of cycles.
 
@@ -84,8 +87,10 @@ An access is a four-phase handshake on ``reg_clk``:
 #. The block performs the access in the ``clk`` domain, loads the read data
    into a ``reg_clk`` register, and raises ``reg_ack`` one ``reg_clk`` cycle
    later. ``reg_rdata`` is valid while ``reg_ack`` is high and 0 otherwise.
+   For a write it carries the register's value before the write.
 #. The requester lowers ``reg_req``.
-#. The block lowers ``reg_ack``. A new request may then be raised.
+#. The block lowers ``reg_ack`` just after the first rising ``reg_clk`` edge
+   at which it sees ``reg_req`` low. A new request may then be raised.
 
 Access latency
 ~~~~~~~~~~~~~~
@@ -120,7 +125,8 @@ to 1.0 ns and a ``reg_clk`` period of 4.0 ns.
 Access                                              Edges counted from            ``reg_ack``
                                                                                   seen at
 =================================================== ============================= ===========
-Request with both sides out of reset and settled    ``reg_req`` rising            6th
+Request raised with both sides out of reset and     ``reg_req`` rising            6th
+past their waits, back to back included
 Request held while the core side is not ready,      ``clk`` edge B + 34 of the    8th or 9th
 after the front end has seen the core reset         core reset
 Request raised as both resets are released          the release                   15th to 18th
@@ -132,8 +138,9 @@ In the last row the core side decides. ``clk`` edge B + 34 comes 34 to 35
 35.0 ns), so the first ``reg_clk`` edge after it is the 8th to 10th after the
 release. The front end alone would let the requester see ``reg_ack`` at the
 13th. A request that the front end took before it
-saw a core reset waits on the core side instead, and is acknowledged exactly
-once after the reset ends (see Resets).
+saw a core reset waits on the core side instead, which performs it at ``clk``
+edge B + 35, and is acknowledged exactly once after the reset ends (see
+Resets).
 
 Registers
 ~~~~~~~~~
@@ -227,13 +234,13 @@ outputs.
 
 A read of the counters followed by a clear is not atomic. A decode that stops
 after the read of ``CODEWORDS`` and before the clear is lost from the
-statistics. Four reads and a write take about 32 ``reg_clk`` cycles, about 154
-``clk`` cycles at 1.2 GHz, so at one codeword in about 5,500 cycles one such
-sample in 36 loses a decode. To take interval statistics, read the counters
-without clearing them and take the difference of two samples modulo 2\ :sup:`32`,
-as in releases 1.0 to 1.3. The wrap then does no harm as long as the samples
-are less than 2\ :sup:`32` decode cycles apart (about 3.5 s of decoding at
-1.2 GHz).
+statistics. Four reads and a write take at least 40 ``reg_clk`` cycles, 160
+``clk`` cycles at 1.0 GHz and 192 at 1.2 GHz, so at one codeword in about
+5,500 cycles about one such sample in 34 (29 at 1.2 GHz) loses a decode. To
+take interval statistics, read the counters without clearing them and take
+the difference of two samples modulo 2\ :sup:`32`, as in releases 1.0 to 1.3.
+The wrap then does no harm as long as the samples are less than
+2\ :sup:`32` decode cycles apart (about 3.5 s of decoding at 1.2 GHz).
 
 A clear meets the resets by the rules of the section Resets, as any write
 does:
@@ -283,14 +290,14 @@ edge A + 1, and the status until just after edge A + 3.
 
 Release is counted the same way, from the first edge B at which the first stage
 samples ``rst_n`` high. The core leaves reset at edge B + 3, and ``in_ready``
-rises no earlier than just after that edge. The next beat accepted is beat 0 of
+rises just after that edge. The next beat accepted is beat 0 of
 a new codeword, and a payload that was partly sent is never resumed.
 
 A register access that meets a core reset is completed after the reset and
 acknowledged exactly once:
 
-* A request raised while the core is in reset waits, and is performed once the
-  core is out of reset.
+* A request that the core side has not performed before edge A + 3 waits, and
+  is performed once the core is out of reset.
 * If the core reset arrives while the access is in flight, the access is
   still acknowledged exactly once. The core side performs it again when it
   sees the request after the reset ends. A read then returns either the value
@@ -320,12 +327,17 @@ A + 3:
 Phase at the reset                        Outcome
 ========================================= =========================================
 ``reg_req`` not yet seen by the core      not performed
+held by the core side after a core reset  performed once at ``clk`` edge B + 35 if
+                                          that edge is no later than the second
+                                          ``clk`` edge after A + 3, otherwise not
+                                          performed
 performed, ``reg_ack`` not yet raised     performed once, a write takes effect
 ``reg_ack`` high or falling               performed once, handshake abandoned
 ========================================= =========================================
 
 After the reset the front end waits until the core side has finished the
-abandoned access, and then takes ``reg_req`` as a new request. A requester
+abandoned access, and then takes ``reg_req``, with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` as they are then, as a new request. A requester
 that keeps ``reg_req`` high through the reset therefore has its access
 performed again.
 
@@ -338,6 +350,8 @@ Order of requests on one resource
   takes the value before the write.
 * A clear of the counters and a decode's stop at the same ``clk`` edge
   (release 1.4): the clear wins, and the decode is not counted.
+* A register read and a decode's stop at the same ``clk`` edge: the read
+  returns the value before the stop.
 * The core reset and a stream beat: a beat taken at edge A + 1 or earlier
   belongs to the abandoned codeword, and no beat is taken after edge A + 1.
 * A core reset and a register-port reset together: each side resets, and the

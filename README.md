@@ -36,7 +36,7 @@ give the history of each release.
 | Hold | met at FF, 8 ps uncertainty | hold WNS +3.0 ps | +3.0 ps | +4.0 ps | +4.0 ps | +4.0 ps | +3.8 ps |
 | Scan shift | 200 MHz, met at SS | setup WNS +262.7 ps | +241.2 ps | +212.0 ps | — | — | +279.2 ps |
 | Placement seeds | setup and hold met at seeds 1, 2 and 3 (router's final report) | — | — | — | +21.6/+5.3, +34.5/+2.3, +3.8/+5.3 ps ([r26](runs/r26_release_1_3_layout.rst)) | the layout of release 1.3 | +112.2/+5.3, +98.3/+5.1, +103.3/+5.2 ps ([r35](runs/r35_release_2_0_layout.rst)) |
-| Port budgets | the specification's port delays (403 ps streams, 353 ps handshakes, 303 ps status inside the block) | met in sign-off | — | met, worst margin +55.5 ps at the handshake inputs ([r22](runs/r22_register_port_region.rst)) | — | — | met, worst margin +112.3 ps at `out_ready` |
+| Port budgets | external delays of 400 ps (streams), 450 ps (handshakes) and 500 ps (status), which leave 570, 520 and 470 ps inside the block at 1.0 ns and 403, 353 and 303 ps at 833 ps | met in sign-off | — | met, worst margin +55.5 ps at the handshake inputs ([r22](runs/r22_register_port_region.rst)) | — | — | met, worst margin +112.3 ps at `out_ready` |
 | Register port | 2,080 ps inside the block at 4.0 ns | met in sign-off | — | clock to output 226 ps below release 1.1's at SS in the models ([r22](runs/r22_register_port_region.rst)) | — | — | met in sign-off |
 | Iteration time | at most 1,152 cycles | 1,085 cycles (bench run `test=workload`) | 1,085 cycles | 1,085 cycles (0.90 us) | 1,085 cycles | 1,085 cycles | 1,085 cycles |
 | Die area | 2:1, long edge south, at most 53,400 um2 (2.0: 45,360 um2) | 326.70 x 163.35 um (53,366 um2) | release 1.0's | release 1.0's | release 1.0's | release 1.0's | 300.78 x 150.39 um (45,234 um2) |
