@@ -316,9 +316,10 @@ R25 in a reading of the plan for the compact derivative, release 2.0.
        ``frozen`` with no change on those layers (run r31).
    * - R21
      - A read of the counters followed by a clear is not atomic. Four reads
-       and a write take about 32 ``reg_clk`` cycles, about 154 ``clk``
-       cycles at 1.2 GHz, so about one sample in 36 loses a decode that
-       stops between the read of ``CODEWORDS`` and the clear. A
+       and a write take at least 40 ``reg_clk`` cycles, 160 ``clk`` cycles
+       at 1.0 GHz and 192 at 1.2 GHz, so about one sample in 34 (29 at
+       1.2 GHz) loses a decode that stops between the read of
+       ``CODEWORDS`` and the clear. A
        register-port reset during the clear's handshake can make the core
        side perform it again later, with the same effect.
      - medium

@@ -103,7 +103,7 @@ access at the third rising ``clk`` edge after edge R, or at the fourth when
 edge R falls in the synchronizer's setup or hold window (about 50 ps). The
 completion crosses back through a two-stage synchronizer, whose first stage
 samples it at the first ``reg_clk`` edge after it. ``reg_ack`` rises just after
-the fourth edge after that one. For ``clk`` periods from 833 ps to 1.0 ns and a
+the third edge after that one. For ``clk`` periods from 833 ps to 1.0 ns and a
 ``reg_clk`` period of 4.0 ns, three ``clk`` periods and the window are shorter
 than one ``reg_clk`` period, so the completion is always sampled at edge R + 1
 and ``reg_ack`` rises just after edge R + 4.
