@@ -70,8 +70,8 @@ early: place
 	$(SIGNOFF) run signoff/lastovo.toml --early $(FLOW_BUILD)/place/lastovo.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # Continuous integration
-# Release 2.0 is proved and laid out through placement with its early sign-off. It stands for
-# release 1.3's flow, whose spare step it runs. Release 1.4's bench at 833 ps stands for release
+# Release 2.0's bench runs at 1.0 ns, and release 2.0 is proved and laid out through placement
+# with its early sign-off. It stands for release 1.3's flow, whose spare step it runs. Release 1.4's bench at 833 ps stands for release
 # 1.2's, whose RTL it patches. The layouts of releases 1.1 to 1.4 and release 1.2's own bench run
 # in make signoff.
 ci: test-model function-signoff bench-lanes8 synth equiv place report check early eco-ci grade-equiv \

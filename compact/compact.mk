@@ -1,10 +1,12 @@
 # Release 2.0, the compact derivative: release 1.4's function at 1.0 GHz in a smaller outline
 
 COMPACT_BUILD ?= $(CURDIR)/build/compact
+COMPACT_SRC = $(COMPACT_BUILD)/src
+COMPACT_PATCHES = $(sort $(wildcard compact/*.patch))
 COMPACT_SYNTH = $(COMPACT_BUILD)/synth
 COMPACT_FLOW = $(COMPACT_BUILD)/flow
 COMPACT_VIEWS = $(COMPACT_BUILD)/views
-COMPACT_VIEWS_RUN ?= r35
+COMPACT_VIEWS_RUN ?= r39
 COMPACT_CONFIG = flow/config_compact.mk
 COMPACT_CONFIGS = $(COMPACT_CONFIG) $(SPARES_CONFIG) $(GRADE_CONFIG) flow/config.mk
 COMPACT_SDC = constraints/lastovo_func.sdc
@@ -15,25 +17,45 @@ COMPACT_CLOCK_NS = 1.0
 # synchronizer stands
 COMPACT_STREAM_CORNER = 265.0 0 300.78 33.1
 
-.PHONY: compact-design compact-synth compact-equiv compact-floorplan compact-place compact-cts compact-groute \
+.PHONY: compact-source compact-design compact-synth compact-equiv compact-floorplan compact-place compact-cts compact-groute \
   compact-droute compact-final compact-report compact-check compact-check-final compact-own-checks \
-  compact-early compact-views compact-signoff compact-release compact-picture compact-ci compact-bench
+  compact-early compact-views compact-signoff compact-release compact-picture compact-ci compact-bench \
+  compact-function-signoff
 
+compact-source: $(COMPACT_SRC)/done
 compact-design: $(COMPACT_BUILD)/design.json
 compact-synth: $(COMPACT_SYNTH)/lastovo.v
 
-# Describe release 1.4's patched copy at 1.0 ns with release 1.0's constraints
-$(COMPACT_BUILD)/design.json: $(METAL_SRC)/done eco/design.py
+# Copy release 1.4's patched sources and apply the release 2.0 patches
+# Release 1.4's stamp stands for the content of its copy, and the patches apply without fuzz.
+$(COMPACT_BUILD)/source.sha: $(METAL_SRC)/done FORCE
+	$(call metal_stamp,$(METAL_BUILD)/source.sha $(COMPACT_PATCHES) compact/compact.mk,"patches=$(COMPACT_PATCHES)")
+
+$(COMPACT_SRC)/done: $(COMPACT_BUILD)/source.sha
+	@test -n "$(COMPACT_PATCHES)" || { echo "compact: no patch in compact/"; exit 1; }
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	tar -cf - -C $(METAL_SRC) --exclude=__pycache__ --exclude=.pytest_cache --exclude=build $(ECO_COPIED) \
+	  | tar -xf - -C $(COMPACT_SRC)
+	@for patch in $(COMPACT_PATCHES); do \
+	  echo "compact: applying $$patch"; \
+	  patch -d $(COMPACT_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - -i $(CURDIR)/$$patch \
+	    || { echo "compact: $$patch does not apply cleanly to release 1.4's sources"; exit 1; }; \
+	done
+	touch $@
+
+# Describe release 2.0's patched copy at 1.0 ns with release 1.0's constraints
+$(COMPACT_BUILD)/design.json: $(COMPACT_SRC)/done eco/design.py
 	@mkdir -p $(@D)
-	$(PYTHON) eco/design.py --source $(METAL_SRC) --root $(CURDIR) --out $@ --clock clk=$(COMPACT_CLOCK_NS) \
+	$(PYTHON) eco/design.py --source $(COMPACT_SRC) --root $(CURDIR) --out $@ --clock clk=$(COMPACT_CLOCK_NS) \
 	  --flow-config $(COMPACT_CONFIG) --sdc $(COMPACT_SDC)
 
-# Synthesize release 1.4's patched RTL at 1.0 ns
-$(eval $(call synth_copy,compact,$(COMPACT_SYNTH),$(METAL_SRC),$(COMPACT_SDC)))
+# Synthesize release 2.0's patched RTL at 1.0 ns
+$(eval $(call synth_copy,compact,$(COMPACT_SYNTH),$(COMPACT_SRC),$(COMPACT_SDC)))
 
 # Check the netlist against the patched RTL, with the scan ports held or left out
 COMPACT_EQUIV_INPUTS = $(COMPACT_SYNTH)/lastovo.v $(COMPACT_SYNTH)/libraries.txt $(COMPACT_BUILD)/design.json \
-  $(METAL_SRC)/rtl/*.sv tools/equiv.py tools/equiv_job.yaml
+  $(COMPACT_SRC)/rtl/*.sv tools/equiv.py tools/equiv_job.yaml
 
 $(COMPACT_SYNTH)/equiv.sha: $(COMPACT_SYNTH)/lastovo.v $(COMPACT_BUILD)/design.json FORCE
 	$(call synth_copy_stamp,$(COMPACT_EQUIV_INPUTS),"$(SYNTH_VERSION)" "$(EQUIV_VERSION)" "$(EQUIV_RUN)" "LANES=$(LANES)",compact)
@@ -103,26 +125,26 @@ $(COMPACT_FLOW)/final/lastovo_checks.v: $(COMPACT_FLOW)/final/done
 	  > $(COMPACT_FLOW)/final/lastovo_checks.log 2>&1 || { tail -5 $(COMPACT_FLOW)/final/lastovo_checks.log; exit 1; }
 	mv $@.partial $@
 
-# The project's own checks on the layout, the scan, reset and iteration-time ones from release 1.4's
+# The project's own checks on the layout, the scan, reset and iteration-time ones from release 2.0's
 # patched copy. The workload run of the bench at 1.0 ns fails if the iteration time is over 1,152 cycles.
-COMPACT_CHECK_ENV = $(ECO_CHECK_ENV) CHECKS_BUILD=$(METAL_SRC)/build/checks_compact
+COMPACT_CHECK_ENV = $(ECO_CHECK_ENV) CHECKS_BUILD=$(COMPACT_SRC)/build/checks_compact
 
-compact-own-checks: $(COMPACT_FLOW)/final/lastovo_checks.v $(METAL_SRC)/done
+compact-own-checks: $(COMPACT_FLOW)/final/lastovo_checks.v $(COMPACT_SRC)/done
 	status=0; \
 	$(MAKE) --no-print-directory compact-check-final || status=1; \
 	$(MAKE) --no-print-directory compact-equiv || status=1; \
-	(cd $(METAL_SRC) && $(COMPACT_CHECK_ENV) $(PYTHON) scripts/scan_shift.py --platform $(PLATFORM_DIR) \
+	(cd $(COMPACT_SRC) && $(COMPACT_CHECK_ENV) $(PYTHON) scripts/scan_shift.py --platform $(PLATFORM_DIR) \
 	  --netlist $(COMPACT_FLOW)/final/lastovo_checks.v --spares 'spare_*') || status=1; \
-	(cd $(METAL_SRC) && $(COMPACT_CHECK_ENV) $(PYTHON) scripts/reset_x.py --platform $(PLATFORM_DIR) \
+	(cd $(COMPACT_SRC) && $(COMPACT_CHECK_ENV) $(PYTHON) scripts/reset_x.py --platform $(PLATFORM_DIR) \
 	  --netlist $(COMPACT_FLOW)/final/lastovo_checks.v) || status=1; \
 	$(MAKE) --no-print-directory compact-bench || status=1; \
 	exit $$status
 
-# Workload run of release 1.4's bench at the derivative's period, with its iteration time
-compact-bench: $(METAL_SRC)/done
-	cd $(METAL_SRC) && $(PYTHON) scripts/run_bench.py --jobs 2 --folder compact --period $(COMPACT_CLOCK_NS) \
+# Workload run of release 2.0's bench at the derivative's period, with its iteration time
+compact-bench: $(COMPACT_SRC)/done
+	cd $(COMPACT_SRC) && $(PYTHON) scripts/run_bench.py --jobs 2 --folder compact --period $(COMPACT_CLOCK_NS) \
 	  --only workload
-	@grep -h "^FIGURE iteration_cycles" $(METAL_SRC)/build/tb/compact/run.test=workload*.log
+	@grep -h "^FIGURE iteration_cycles" $(COMPACT_SRC)/build/tb/compact/run.test=workload*.log
 
 # Constraints and taps of the placed design
 compact-early: compact-place compact-design
@@ -164,9 +186,14 @@ compact-picture: compact-final
 	  -colors 64 -set comment "Written by scripts/layout_picture.py" -define png:exclude-chunks=date,time \
 	  $(COMPACT_PICTURE)
 
-# Continuous integration of the derivative: layout through placement, its checks, the early
-# sign-off and the equivalence proof
-compact-ci: compact-check compact-early compact-equiv
+# Sign-off of the patched sources: lock, design and bench
+compact-function-signoff: compact-design
+	$(SIGNOFF) run signoff/lastovo_compact.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(CI_OUT)/compact_function
+
+# Continuous integration of the derivative: its bench, layout through placement, its checks, the
+# early sign-off and the equivalence proof
+compact-ci: compact-function-signoff compact-check compact-early compact-equiv
 
 # Pin-escape count of the pin channels, and the band's and channels' densities estimated from the
 # netlist before placement and measured on the placed layout

@@ -10,7 +10,7 @@ sdc = ["constraints/lastovo_func.sdc"]
 name = "shift"
 sdc = ["constraints/lastovo_shift.sdc"]
 
-# Release 1.4's patched copy, synthesized at 1.0 ns and laid out in the compact outline
+# Release 2.0's patched copy, synthesized at 1.0 ns and laid out in the compact outline
 [files]
 synth = "build/compact/synth/lastovo.v"
 def = "build/compact/flow/final/lastovo.def"
