@@ -24,12 +24,13 @@ Release Signed-off commit Build it with                Sign-off runs        Reco
                           fe0fdf6: ``make release``)   r24, r33, r38
 ======= ================= ============================ ==================== ================
 
-All six releases pass ``make signoff`` together. Run r38, ``make signoff
-SIGNOFF_ARGS=--release`` on a fresh clone of cf54b28 with an empty build
-folder, gave ``SIGNOFF PASS`` with the release bars for ``lastovo``,
-``lastovo_eco``, ``lastovo_1200``, ``lastovo_spares``, ``lastovo_metal`` and
-``lastovo_compact``, every own check passed on each layout, and the final
-DEFs of releases 1.0 to 1.4 were byte-equal to run r33's.
+Run r38, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of cf54b28
+with an empty build folder, gave ``SIGNOFF PASS`` with the release bars for
+``lastovo``, ``lastovo_eco``, ``lastovo_1200``, ``lastovo_spares``,
+``lastovo_metal`` and ``lastovo_compact``, every own check passed on each
+layout, and the final DEFs of releases 1.0 to 1.4 were byte-equal to run
+r33's. That run judged release 2.0's earlier layout. ``make signoff`` of all
+six has not been run since release 2.0 was laid out again.
 
 Before release 2.0, run r33 (``make signoff SIGNOFF_ARGS=--release`` on a
 fresh clone of 34f14a3 with an empty build folder) gave ``SIGNOFF PASS`` with the release bars for ``lastovo``,
@@ -38,6 +39,17 @@ Every own check passed on each layout, and the final DEFs were byte-equal to
 those of runs r24 (releases 1.0 to 1.2), r28 (1.3) and r31 (1.4). An earlier
 attempt at 247e63d, run r30, lost release 1.1's routing check to the
 out-of-memory killer with four sign-off runs on the machine.
+
+Known limits
+------------
+
+* Releases 1.1 to 1.4: ``CORRECTED`` can read too high after a core reset
+  that is seen at one ``clk`` edge only, when the next codeword's first beat
+  is taken at edge B + 4, the earliest. A hard-decision report of the
+  abandoned decode is then added to the next codeword's count. The payload,
+  ``LAST_STATUS`` and the counters are right. A reset held low across two
+  rising ``clk`` edges or more, or a first beat offered after edge B + 4,
+  avoids it. Release 2.0 does not have the fault.
 
 Release 2.0, the compact derivative
 -----------------------------------
@@ -49,17 +61,22 @@ the edge of every pin and the pin order along each edge, but its outline, and
 with it the position of every pin, is new. Release 2.0 is therefore a new part
 and not a drop-in replacement for any earlier release.
 
+Release 2.0 also mends the corrected-bit count at a core reset (see Known
+limits): the first stage of the count is cleared by the reset, so
+``CORRECTED`` counts the next codeword's own corrections after any core
+reset. The RTL and the testbench run ``corrected_reset`` that checks it are
+patches in ``compact/``, which ``make compact-source`` applies to a copy on
+top of release 1.4's (``build/compact/src``). ``REVISION`` still reads
+0x0000_0104.
+
 It is synthesized at 1.0 ns with release 1.0's constraints and laid out by
 release 1.3's flow with 31 spare clusters, in a die of 300.78 x 150.39 um
 (45,234 um2), and meets setup and hold at placement seeds 1, 2 and 3 (run
-r35). Its first whole sign-off run passed every check but ``record``, which
-needed its first row in ``runs/signoff.csv`` (run r36).
+r39). Its synchronizer MTBF at 1,000 ps is at least 1.4e17 years for four
+blocks (run r39).
 
-Release 2.0 is signed off at commit cf54b28: ``make release`` on a fresh
-clone with an empty build folder gave ``SIGNOFF PASS lastovo_compact: 31
-passed`` with the release bars, and every own check passed (run r37). Its
-synchronizer MTBF at 1,000 ps is at least 1.4e17 years for four blocks (run
-r35).
+The layout before the correction was signed off at cf54b28 (runs r35 to
+r38).
 
 Release 1.4, the counter clear as a metal-only ECO
 --------------------------------------------------

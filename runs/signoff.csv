@@ -28,19 +28,19 @@ lastovo_1200,synth_cells,50149
 lastovo_1200,timed_endpoints,62822
 lastovo_1200,wire_length_um,854635
 lastovo_compact,bench_iteration_cycles,1085
-lastovo_compact,cell_area_um2,9258.24
+lastovo_compact,cell_area_um2,9279
 lastovo_compact,core_area_um2,43303.9
 lastovo_compact,die_area_um2,45234.3
 lastovo_compact,excepted_endpoints,996
 lastovo_compact,exceptions,30
-lastovo_compact,hold_slack_ns,0.00384
+lastovo_compact,hold_slack_ns,0.002823
 lastovo_compact,max_delays_ns,5
 lastovo_compact,period_ns,1
-lastovo_compact,power_mw,90.408
-lastovo_compact,setup_slack_ns,0.112324
-lastovo_compact,synth_cells,50466
+lastovo_compact,power_mw,90.6963
+lastovo_compact,setup_slack_ns,0.106944
+lastovo_compact,synth_cells,50174
 lastovo_compact,timed_endpoints,62822
-lastovo_compact,wire_length_um,799973
+lastovo_compact,wire_length_um,802334
 lastovo_eco,bench_iteration_cycles,1085
 lastovo_eco,cell_area_um2,9156.27
 lastovo_eco,core_area_um2,51268.1
