@@ -391,10 +391,10 @@ R25 in a reading of the plan for the compact derivative, release 2.0.
        ``make compact-budget``) leaves at least 2,084 usable vertical tracks
        in the middle channel and 1,219 in the outer ones, and reproduces this
        row's figures within one track for the single row. The one floorplan
-       tried ended global route with one overflowing track and 6.6% of the die
+       tried ended global route with one overflowing track and 5.6% of the die
        over capacity, and routed with no violation at seeds 1, 2 and 3 (run
-       r35, congestion map ``doc/congestion_2_0.png``). The sign-off routing
-       check passed (run r36).
+       r39, congestion map ``doc/congestion_2_0.png``). The sign-off routing
+       check passed (run r41).
    * - R25
      - The derivative's die target stood only in its own configuration, which
        the project writes, and 42,700 um2 is 19.99% below 53,366 um2, not 20%.
@@ -406,7 +406,7 @@ R25 in a reading of the plan for the compact derivative, release 2.0.
        ``die_area_um2`` at most 45,360 (0.85 x 53,366.4 = 45,361.4, rounded
        down).
      - The sign-off configuration ``lastovo_compact`` includes the locked
-       limits, and its goal check found the die at 45,234 um2 (run r36).
+       limits, and its goal check found the die at 45,234 um2 (run r41).
 
 Mutants that no port sequence shows
 -----------------------------------

@@ -54,29 +54,30 @@ Scan enable and chains (17)    west, M4     y = 126.01 to 159.80 um    y = 119.3
 The supply straps are 1.6 um wide at a pitch of 10.8 um and run the height of
 the core (y = 2.15 to 148.24 um), so the top's grid joins them as before.
 
-The sign-off run r36 gave these figures, against release 1.4's in run r33.
+The sign-off run r41 gave these figures, against release 1.4's in run r33.
 Release 1.4 runs ``clk`` at 833 ps and release 2.0 at 1,000 ps, so the
 slacks are not a like-for-like comparison of the layouts:
 
-================================== ======================== ========================
+================================== ======================== ==========================
 Figure                             Release 1.4 (833 ps)     Release 2.0 (1,000 ps)
-================================== ======================== ========================
-Power, sustained workload          104.3 mW (estimate)      90.4 mW (estimate)
-Static IR drop                     0.46%                    0.55%
-``clk`` mean arrival at SS         315.2 ps                 292.4 ps
-``clk`` skew / port skew at SS     49.0 / 29.4 ps           25.5 / 17.6 ps
-``reg_clk`` mean arrival at SS     76.8 ps                  81.7 ps
-Worst input setup at SS            +24.1 ps (``out_ready``) +112.3 ps (``out_ready``)
-Worst output setup at SS           +97.3 ps (``in_ready``)  +252.7 ps (``in_ready``)
-Worst output hold at FF            +41.0 ps (``scan_out``)  +54.5 ps (``scan_out``)
-Worst hold at FF, inside the block +4.0 ps                  +3.8 ps
-================================== ======================== ========================
+================================== ======================== ==========================
+Power, sustained workload          104.3 mW (estimate)      90.7 mW (estimate)
+Static IR drop                     0.46%                    0.42%
+``clk`` mean arrival at SS         315.2 ps                 288.7 ps
+``clk`` port skew at SS            29.4 ps                  24.5 ps
+``reg_clk`` mean arrival at SS     76.8 ps                  73.4 ps
+Worst input setup at SS            +24.1 ps (``out_ready``) at least +106.9 ps, the
+                                                            block's worst setup slack
+Worst output setup at SS           +97.3 ps (``in_ready``)  +201.8 ps (``out_valid``)
+Worst output hold at FF            +41.0 ps (``scan_out``)  +51.9 ps (``out_data``)
+Worst hold at FF, inside the block +4.0 ps                  +2.8 ps
+================================== ======================== ==========================
 
-Against release 1.4's models, the largest clock latency is 38 ps shorter at
-SS, the stream outputs' clock to output is up to 81 ps shorter, and the
-register port's read data is up to 105 ps later, well inside its 1.8 ns
+Against release 1.4's models, the largest clock latency is 46 ps shorter at
+SS, the stream outputs' clock to output is up to 99 ps shorter, and the
+register port's read data is up to 98 ps later, well inside its 1.8 ns
 budget. Time the block's ports for hold in the chip's flat timing too, as for
-releases 1.2 to 1.4, since the block keeps under 4 ps of hold margin inside.
+releases 1.2 to 1.4, since the block keeps under 3 ps of hold margin inside.
 
 Release 1.4, the counter clear
 ------------------------------

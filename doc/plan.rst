@@ -973,14 +973,14 @@ measured on the placed layout (``make compact-budget``):
 ==================== ========= ======== ========
 Region               Free, um2 Estimate Placed
 ==================== ========= ======== ========
-slice band           11,402    65.2%    69.0%
-south middle channel 2,030     9.2%     19.2%
-south west channel   1,013     9.2%     19.7%
-south east channel   1,018     9.2%     14.3%
-south-west corner    1,058     9.2%     12.8%
-south-east corner    1,058     9.2%     9.0%
-north channels       4,061     9.2%     0.6 to 5.9%
-core                 23,759    36.1%    37.7%
+slice band           11,402    65.2%    68.4%
+south middle channel 2,030     9.2%     20.4%
+south west channel   1,013     9.2%     21.0%
+south east channel   1,018     9.2%     15.1%
+south-west corner    1,058     9.2%     12.7%
+south-east corner    1,058     9.2%     8.9%
+north channels       4,061     9.2%     0.7 to 7.7%
+core                 23,759    36.1%    37.8%
 ==================== ========= ======== ========
 
 Release 1.0's band measures 48.9% on the same count. The band rises from
@@ -989,8 +989,8 @@ estimate by the buffers that placement adds. The units outside the band
 gather in the south channels and corners, by their pins, and leave the north
 ones nearly empty. The global route's congestion map
 (``make compact-congestion``) shows the crowded gcells in the band in front
-of the macros' pin edges, as in release 1.0 but more of them: 5.8% of the die
-is over capacity in some layer, against 3.1% in release 1.0.
+of the macros' pin edges, as in release 1.0 but more of them: 5.6% of the die
+is over capacity in some layer, against 2.9% in release 1.0.
 
 Spare cells, grid and tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

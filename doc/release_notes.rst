@@ -10,8 +10,8 @@ the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-2.0     cf54b28           ``make release``             r35, r36, r37, r38   the commit that
-                                                                            adds run r38
+2.0     a716903           ``make release``             r39, r40, r41        the commit that
+                                                                            adds run r41
 1.4     af0bfa3           ``make release-1.4`` (at     r27, r29, r31, r33,  the commit that
                           af0bfa3: ``make release``)   r38                  adds run r33
 1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30, r33,  the commit that
@@ -75,8 +75,10 @@ release 1.3's flow with 31 spare clusters, in a die of 300.78 x 150.39 um
 r39). Its synchronizer MTBF at 1,000 ps is at least 1.4e17 years for four
 blocks (run r39).
 
-The layout before the correction was signed off at cf54b28 (runs r35 to
-r38).
+Release 2.0 is signed off at commit a716903: ``make release`` on a fresh
+clone with an empty build folder gave ``SIGNOFF PASS lastovo_compact: 31
+passed`` with the release bars, and every own check passed (run r41). The
+layout before the correction was signed off at cf54b28 (runs r35 to r38).
 
 Release 1.4, the counter clear as a metal-only ECO
 --------------------------------------------------

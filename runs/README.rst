@@ -313,3 +313,27 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,082, 9,156, 9,245, 9,353, 9,353 and 9,258
+   * - `r39 <r39_release_2_0_corrected_count.rst>`_
+     - release 2.0 with the corrected-bit count mended: synthesis, proof and layout at seeds 1, 2 and 3, router's final report
+     - +95.8, +97.4 and +61.5
+     - 0
+     - +4.6, +5.2 and +5.1
+     - 1, 6 and 2
+     - 0
+     - 9,279 (57,083 cells, seed 1, sign-off)
+   * - `r40 <r40_release_2_0_record.rst>`_
+     - release 2.0's whole run stopped on a thirteenth bench run, then the figures recorded by a partial run in the working tree
+     - +106.9 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 9,279 (57,083 cells)
+   * - `r41 <r41_release_2_0.rst>`_
+     - make release of release 2.0 from a clean checkout of a716903: SIGNOFF PASS with the release bars, every own check passes
+     - +106.9 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 9,279 (57,083 cells)

@@ -22,6 +22,9 @@ cleared at A + 4 and A + 5, since the loader is idle from A + 3 until it
 takes the first beat. The monitor's unsatisfied-check count has a pipeline
 of the same shape, but it adds a sum only with the scheduler's valid bit,
 delayed by stages that the reset clears, so it cannot take a stale sum.
+The mend relies on the loader taking no beat before edge B + 4, as the
+interface description (section Resets) states. A first beat at B + 3 would
+let the sum that ``delta`` holds after edge A + 4 reach the count.
 
 ``compact/bench.patch`` ends run ``core_reset`` of release 1.4's testbench
 with the check. On case ``limits`` at the reset values, it abandons the

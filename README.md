@@ -15,10 +15,11 @@ sign-off configuration: 1.0 (`lastovo`), 1.1 (`lastovo_eco`), 1.2
 ![Layout of release 2.0 by unit and slice](doc/layout_2_0.png)
 
 Release 2.0, the compact derivative, has release 1.4's function at 1.0 GHz
-in a die 15% smaller than release 1.0's, and it is a new part rather than a
-drop-in replacement. It is signed off at commit cf54b28 (run
-[r37](runs/r37_release_2_0.rst)). The picture shows its layout by unit and by lane slice
-(run [r35](runs/r35_release_2_0_layout.rst)), and the pictures of releases
+in a die 15% smaller than release 1.0's, with `CORRECTED` mended after a core
+reset seen at one `clk` edge. It is a new part rather than a drop-in
+replacement. It is signed off at commit a716903 (run
+[r41](runs/r41_release_2_0.rst)). The picture shows its layout by unit and by lane slice
+(run [r39](runs/r39_release_2_0_corrected_count.rst)), and the pictures of releases
 1.0, 1.2 and 1.3 are in `doc/` beside it.
 
 ## Targets and results
@@ -31,29 +32,29 @@ give the history of each release.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 2.0 |
 |---|---|---|---|---|---|---|---|
-| Figures from run | | [r10](runs/r10_release_1_0.rst) | [r12](runs/r12_release_1_1_eco.rst) | [r23](runs/r23_release_1_2.rst) | [r28](runs/r28_release_1_3.rst) | [r31](runs/r31_release_1_4.rst) | [r37](runs/r37_release_2_0.rst) |
-| Core clock | 1.0 GHz (1.2 to 1.4: 833 ps) at SS, 30 ps uncertainty, 5% OCV | setup WNS +90.8 ps, TNS 0 | +78.1 ps, TNS 0 | +39.1 ps, TNS 0 | +24.1 ps, TNS 0 | +24.1 ps, TNS 0 | +112.3 ps, TNS 0 |
-| Hold | met at FF, 8 ps uncertainty | hold WNS +3.0 ps | +3.0 ps | +4.0 ps | +4.0 ps | +4.0 ps | +3.8 ps |
-| Scan shift | 200 MHz, met at SS | setup WNS +262.7 ps | +241.2 ps | +212.0 ps | — | — | +279.2 ps |
-| Placement seeds | setup and hold met at seeds 1, 2 and 3 (router's final report) | — | — | — | +21.6/+5.3, +34.5/+2.3, +3.8/+5.3 ps ([r26](runs/r26_release_1_3_layout.rst)) | the layout of release 1.3 | +112.2/+5.3, +98.3/+5.1, +103.3/+5.2 ps ([r35](runs/r35_release_2_0_layout.rst)) |
-| Port budgets | external delays of 400 ps (streams), 450 ps (handshakes) and 500 ps (status), which leave 570, 520 and 470 ps inside the block at 1.0 ns and 403, 353 and 303 ps at 833 ps | met in sign-off | — | met, worst margin +55.5 ps at the handshake inputs ([r22](runs/r22_register_port_region.rst)) | — | — | met, worst margin +112.3 ps at `out_ready` |
+| Figures from run | | [r10](runs/r10_release_1_0.rst) | [r12](runs/r12_release_1_1_eco.rst) | [r23](runs/r23_release_1_2.rst) | [r28](runs/r28_release_1_3.rst) | [r31](runs/r31_release_1_4.rst) | [r41](runs/r41_release_2_0.rst) |
+| Core clock | 1.0 GHz (1.2 to 1.4: 833 ps) at SS, 30 ps uncertainty, 5% OCV | setup WNS +90.8 ps, TNS 0 | +78.1 ps, TNS 0 | +39.1 ps, TNS 0 | +24.1 ps, TNS 0 | +24.1 ps, TNS 0 | +106.9 ps, TNS 0 |
+| Hold | met at FF, 8 ps uncertainty | hold WNS +3.0 ps | +3.0 ps | +4.0 ps | +4.0 ps | +4.0 ps | +2.8 ps |
+| Scan shift | 200 MHz, met at SS | setup WNS +262.7 ps | +241.2 ps | +212.0 ps | — | — | +227.9 ps |
+| Placement seeds | setup and hold met at seeds 1, 2 and 3 (router's final report) | — | — | — | +21.6/+5.3, +34.5/+2.3, +3.8/+5.3 ps ([r26](runs/r26_release_1_3_layout.rst)) | the layout of release 1.3 | +95.8/+4.6, +97.4/+5.2, +61.5/+5.1 ps ([r39](runs/r39_release_2_0_corrected_count.rst)) |
+| Port budgets | external delays of 400 ps (streams), 450 ps (handshakes) and 500 ps (status), which leave 570, 520 and 470 ps inside the block at 1.0 ns and 403, 353 and 303 ps at 833 ps | met in sign-off | — | met, worst margin +55.5 ps at the handshake inputs ([r22](runs/r22_register_port_region.rst)) | — | — | met, no input path below the block's worst setup slack of +106.9 ps, outputs +201.8 ps at `out_valid` |
 | Register port | 2,080 ps inside the block at 4.0 ns | met in sign-off | — | clock to output 226 ps below release 1.1's at SS in the models ([r22](runs/r22_register_port_region.rst)) | — | — | met in sign-off |
 | Iteration time | at most 1,152 cycles | 1,085 cycles (bench run `test=workload`) | 1,085 cycles | 1,085 cycles (0.90 us) | 1,085 cycles | 1,085 cycles | 1,085 cycles |
 | Die area | 2:1, long edge south, at most 53,400 um2 (2.0: 45,360 um2) | 326.70 x 163.35 um (53,366 um2) | release 1.0's | release 1.0's | release 1.0's | release 1.0's | 300.78 x 150.39 um (45,234 um2) |
-| Utilization | 52% | 52.07% at the floorplan | — | 53.5% | — | — | 61.7% at the floorplan, target 62% |
+| Utilization | 52% | 52.07% at the floorplan | — | 53.5% | — | — | 61.8% at the floorplan, target 62% |
 | Pins and abstract | release 1.0's (2.0: its ports, pin edges and pin order) | — | unchanged | equal | equal | equal | its own abstract with release 1.0's ports, edges and order |
-| Cells | about 50,000, at most 100,000 (taps, fill and macros left out) | 48,913 after synthesis, 54,282 routed | 54,819 routed | 50,149 after synthesis, 56,500 routed | 50,149 after synthesis, 57,123 placed | 50,196 resynthesized, 57,123 placed | 50,466 after synthesis, 57,351 routed |
+| Cells | about 50,000, at most 100,000 (taps, fill and macros left out) | 48,913 after synthesis, 54,282 routed | 54,819 routed | 50,149 after synthesis, 56,500 routed | 50,149 after synthesis, 57,123 placed | 50,196 resynthesized, 57,123 placed | 50,174 after synthesis, 57,083 routed |
 | ECO goals | at most 730 cells added and 170 removed, none moved, at most 2,300 nets rerouted | — | 698, 161, 0 and 2,191 | — | — | — | — |
-| Spare cells | about 1% of cells, every register of the ECO units within about 20 um of a cluster | — | — | — | 576 cells in 32 clusters (1.01%), farthest register 15.6 um ([r26](runs/r26_release_1_3_layout.rst)) | 15 used, 561 left ([r27](runs/r27_release_1_4_eco.rst)) | 558 cells in 31 clusters (0.97%), farthest register 15.6 um ([r35](runs/r35_release_2_0_layout.rst)) |
+| Spare cells | about 1% of cells, every register of the ECO units within about 20 um of a cluster | — | — | — | 576 cells in 32 clusters (1.01%), farthest register 15.6 um ([r26](runs/r26_release_1_3_layout.rst)) | 15 used, 561 left ([r27](runs/r27_release_1_4_eco.rst)) | 558 cells in 31 clusters (0.98%), farthest register 14.7 um at seeds 1 to 3 ([r39](runs/r39_release_2_0_corrected_count.rst)) |
 | Metal-only change | only M1 to M5 and V1 to V5 change | — | — | — | — | no cell added, removed, resized or moved, 46 nets rerouted, M6 to M9, V6 to V8, clock tree and base layers held ([r27](runs/r27_release_1_4_eco.rst)) | — |
 | Slices | every slice register in its slice, within 2 um of its site | 12,544 registers, all on their site after routing | — | all on their site | — | — | 12,544 registers, all on their site |
-| SLVT share | at most 32% of cells | 1.3% | 1.3% | 4.7% | 10.5% | 10.5% | 2.6% |
+| SLVT share | at most 32% of cells | 1.3% | 1.3% | 4.7% | 10.5% | 10.5% | 2.5% |
 | Scan | eight balanced chains that shift | 8 chains of 1,777 to 1,778 flops and one lockup latch, all shift in simulation | 8 chains of 1,788 to 1,789 flops, all shift | 8 chains of 1,788 to 1,789 flops, all shift | — | — | 8 chains of 1,788 to 1,789 flops, all shift |
 | Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no router or DRC violation | — | — | — | — | signals on M2 to M7, no router or DRC violation |
-| Synchronizers | stages abutted, MTBF given | — | — | all five pairs abutted with no buffer, lowest MTBF 1.4e11 years for four blocks ([r16](runs/r16_synchronizer_mtbf.rst)) | — | — | all five pairs abutted with no buffer, lowest MTBF 1.4e17 years for four blocks ([r35](runs/r35_release_2_0_layout.rst)) |
-| Testbench | every run passes | — | — | at 833 ps 12 runs, 24 gate-level items on both netlists, 630/630 lines, 270/270 branches, mutants 29/30 and control mutants 16/20 | 12 runs, 24 gate-level items, the same coverage and mutants | 12 runs with the clear checks, 24 gate-level items, the same coverage and mutants, 13 of 13 line mutants ([r32](runs/r32_exception_ends_and_models.rst)) | at 1,000 ps 12 runs, 24 gate-level items, 630/630 lines, 270/270 branches, mutants 29/30 and 16/20 |
-| Static IR drop | at most 2% per rail | 0.35% (estimate) | 0.36% (estimate) | 0.49% (estimate) | — | — | 0.55% (estimate) |
-| Power | none given | 90.2 mW in the sustained workload (estimate) | 90.5 mW (estimate) | 104.1 mW (estimate) | 104.3 mW (estimate) | 104.3 mW (estimate) | 90.4 mW (estimate) |
+| Synchronizers | stages abutted, MTBF given | — | — | all five pairs abutted with no buffer, lowest MTBF 1.4e11 years for four blocks ([r16](runs/r16_synchronizer_mtbf.rst)) | — | — | all five pairs abutted with no buffer, lowest MTBF 1.4e17 years for four blocks ([r39](runs/r39_release_2_0_corrected_count.rst)) |
+| Testbench | every run passes | — | — | at 833 ps 12 runs, 24 gate-level items on both netlists, 630/630 lines, 270/270 branches, mutants 29/30 and control mutants 16/20 | 12 runs, 24 gate-level items, the same coverage and mutants | 12 runs with the clear checks, 24 gate-level items, the same coverage and mutants, 13 of 13 line mutants ([r32](runs/r32_exception_ends_and_models.rst)) | at 1,000 ps 12 runs, `core_reset` with 41 one-edge resets during decode that check `CORRECTED`, 24 gate-level items, 634/634 lines, 272/272 branches, mutants 29/30 and 16/20 |
+| Static IR drop | at most 2% per rail | 0.35% (estimate) | 0.36% (estimate) | 0.49% (estimate) | — | — | 0.42% (estimate) |
+| Power | none given | 90.2 mW in the sustained workload (estimate) | 90.5 mW (estimate) | 104.1 mW (estimate) | 104.3 mW (estimate) | 104.3 mW (estimate) | 90.7 mW (estimate) |
 | Sign-off | `SIGNOFF PASS` and the project's checks | `SIGNOFF PASS` with the release bars, own checks pass | the same ([r13](runs/r13_release_1_1.rst)) | the same | the same | the same | `SIGNOFF PASS` with the release bars, own checks pass |
 
 ## What is closed and what is open
@@ -66,11 +67,16 @@ Closed:
 * Release 1.3: the cause of the seed-3 miss ([r25](runs/r25_seed_three.rst)), the spares with their check, the layout at three seeds and the derated models ([r26](runs/r26_release_1_3_layout.rst)), sign-off ([r28](runs/r28_release_1_3.rst)) and the tree step as a hook ([r34](runs/r34_tree_step_hook.rst)).
 * Release 1.4: the counter clear, its netlist change on spares with its routing and proofs ([r27](runs/r27_release_1_4_eco.rst)), sign-off ([r31](runs/r31_release_1_4.rst)), the endpoints of each exception and the line mutants of each run ([r32](runs/r32_exception_ends_and_models.rst)), and `make signoff` of all five releases ([r33](runs/r33_signoff_five_releases.rst)).
 * Release 2.0: the specification's section on the derivative with its outline, pin-escape count and densities, the layout in its first floorplan at three seeds with its congestion map ([r35](runs/r35_release_2_0_layout.rst)), its views, review rows R24 and R25, its first whole sign-off run ([r36](runs/r36_release_2_0_signoff.rst)), sign-off with the release bars at cf54b28 ([r37](runs/r37_release_2_0.rst)), and `make signoff` of all six releases from one clean checkout with the DEFs of 1.0 to 1.4 unchanged ([r38](runs/r38_signoff_six_releases.rst)). Synthesis of every patched copy runs one shared rule, and the netlists of releases 1.1 to 1.4 came out byte-equal ([r36](runs/r36_release_2_0_signoff.rst)).
+* Release 2.0's corrected-bit count: its first stage is cleared by the core reset, run `core_reset` checks `CORRECTED` after 41 one-edge resets during decode and fails on release 1.4's RTL at 16 and 8 lanes, the layout at three seeds ([r39](runs/r39_release_2_0_corrected_count.rst)), the recorded figures ([r40](runs/r40_release_2_0_record.rst)) and sign-off with the release bars at a716903 ([r41](runs/r41_release_2_0.rst)).
 
 Open:
 
 * Release 2.0's spare reach relies on the tree's setup repair running without cell moves; with them, two registers ended 22.0 um from their cluster at seed 3 ([r35](runs/r35_release_2_0_layout.rst)).
-* Release 2.0's slice band is 69% full and 6.6% of its die is over the router's capacity at global route, against 2.9% in release 1.0, which leaves less room for a later ECO's wires ([r35](runs/r35_release_2_0_layout.rst)). Sign-off ran at the flow's seed only.
+* Release 2.0's slice band is 68% full and 5.6% of its die is over the router's capacity at global route, against 2.9% in release 1.0, which leaves less room for a later ECO's wires ([r39](runs/r39_release_2_0_corrected_count.rst)). Sign-off ran at the flow's seed only, and its hold margin inside is 2.8 ps, on a scan path between lanes.
+* Releases 1.1 to 1.4 keep the fault of `CORRECTED` after a core reset seen at one `clk` edge, and were not laid out again (release notes, section Known limits). Release 2.0's `REVISION` still reads 0x0000_0104, so software cannot tell the mended count from the register.
+* Release 2.0's mend clears only the first stage of the count. It relies on the loader taking no beat before edge B + 4, which the RTL holds and the bench checks. A beat at B + 3 would bring a stale sum back ([r39](runs/r39_release_2_0_corrected_count.rst)).
+* The check of `CORRECTED` after one-edge resets hits the fault at 9 of its 41 reset points at 16 lanes and 4 at 8 lanes on release 1.4's RTL. Hard-decision changes are not seen at the ports, so a change of the schedule or pipeline moves the points that hit, and on the mended RTL the check cannot show that its resets still land on them.
+* `make signoff` of all six releases has not run since release 2.0 was laid out again; run r38 judged its earlier layout.
 * The 16-bit row summary keeps one ordinal (design review, row R12), so in 64 codewords per level the decoder misses 3 and 59 at a noise deviation of 0.44 and 0.46, against 0 and 8 for full offset min-sum (`make frame-errors`).
 * Power, IR drop and the timing of macro paths are estimates, because the SRAM macros have typical-only timing views.
 * The timing models of releases 1.0 to 1.2 carry no derate on their clock to output arcs, and no chip-level run has used any release's views yet.
@@ -109,13 +115,15 @@ design, bench, coverage and mutant checks, the bench at 8 lanes, synthesis and
 its equivalence proof, and release 1.0's layout through detailed placement
 with its checks and early sign-off run. It then runs the lock, design and bench
 checks of release 1.1's patched copy, the proof of the 1,200 MHz grade's
-netlist, release 2.0's synthesis, proof and layout through detailed placement
-with its checks and early sign-off run (`make compact-ci`), and release 1.4's
+netlist, release 2.0's lock, design and bench checks at 1.0 ns, its synthesis,
+proof and layout through detailed placement with its checks and early sign-off
+run (`make compact-ci`), and release 1.4's
 model tests and lock, design and bench checks, with the bench at 833 ps.
 Release 2.0's layout runs release 1.3's flow with the spares, so release 1.3's
 own layout, like release 1.2's layout and its bench at 833 ps, runs only in
-`make signoff`. CI took 16 minutes on 15 cores from a fresh clone of
-3099c96, with an empty HOME, alone on the machine.
+`make signoff`. CI took 19 minutes on 15 cores from a fresh clone of
+a716903, with an empty HOME, while release 2.0's sign-off run r41 shared the
+machine.
 
 | Target | What it does |
 |---|---|
