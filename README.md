@@ -121,9 +121,8 @@ run (`make compact-ci`), and release 1.4's
 model tests and lock, design and bench checks, with the bench at 833 ps.
 Release 2.0's layout runs release 1.3's flow with the spares, so release 1.3's
 own layout, like release 1.2's layout and its bench at 833 ps, runs only in
-`make signoff`. CI took 19 minutes on 15 cores from a fresh clone of
-a716903, with an empty HOME, while release 2.0's sign-off run r41 shared the
-machine.
+`make signoff`. CI took 22 minutes on 15 cores from a fresh clone of
+5c2cdca, with an empty HOME, alone on the machine.
 
 | Target | What it does |
 |---|---|
