@@ -43,10 +43,10 @@ out-of-memory killer with four sign-off runs on the machine.
 Known limits
 ------------
 
-* Releases 1.1 to 1.4: ``CORRECTED`` can read too high after a core reset
-  that is seen at one ``clk`` edge only, when the next codeword's first beat
-  is taken at edge B + 4, the earliest. A hard-decision report of the
-  abandoned decode is then added to the next codeword's count. The payload,
+* Releases 1.1 to 1.4: ``CORRECTED`` can read too high or too low after a
+  core reset that is seen at one ``clk`` edge only, when the next codeword's
+  first beat is taken at edge B + 4, the earliest. A hard-decision report of
+  the abandoned decode is then added to the next codeword's count. The payload,
   ``LAST_STATUS`` and the counters are right. A reset held low across two
   rising ``clk`` edges or more, or a first beat offered after edge B + 4,
   avoids it. Release 2.0 does not have the fault.
@@ -64,7 +64,7 @@ and not a drop-in replacement for any earlier release.
 Release 2.0 also mends the corrected-bit count at a core reset (see Known
 limits): the first stage of the count is cleared by the reset, so
 ``CORRECTED`` counts the next codeword's own corrections after any core
-reset. The RTL and the testbench run ``corrected_reset`` that checks it are
+reset. The RTL and the check at the end of testbench run ``core_reset`` are
 patches in ``compact/``, which ``make compact-source`` applies to a copy on
 top of release 1.4's (``build/compact/src``). ``REVISION`` still reads
 0x0000_0104.
