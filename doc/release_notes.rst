@@ -10,27 +10,27 @@ the signed-off commit.
 ======= ================= ============================ ==================== ================
 Release Signed-off commit Build it with                Sign-off runs        Records up to
 ======= ================= ============================ ==================== ================
-2.0     a716903           ``make release``             r39, r40, r41        the commit that
+2.0     a716903           ``make release``             r39, r40, r41, r42   the commit that
                                                                             adds run r41
 1.4     af0bfa3           ``make release-1.4`` (at     r27, r29, r31, r33,  the commit that
-                          af0bfa3: ``make release``)   r38                  adds run r33
+                          af0bfa3: ``make release``)   r38, r42             adds run r33
 1.3     f776a5b           ``make release-1.3`` (at     r26, r28, r30, r33,  the commit that
-                          f776a5b: ``make release``)   r38                  adds run r33
+                          f776a5b: ``make release``)   r38, r42             adds run r33
 1.2     e285682           ``make release-1.2`` (at     r22, r23, r24, r33,  the commit that
-                          e285682: ``make release``)   r38                  adds run r24
+                          e285682: ``make release``)   r38, r42             adds run r24
 1.1     39aa394           ``make release-1.1`` (at     r12, r13, r14, r20,  the commit that
-                          39aa394: ``make release``)   r24, r33, r38        adds run r14
+                          39aa394: ``make release``)   r24, r33, r38, r42   adds run r14
 1.0     fe0fdf6           ``make release-1.0`` (at     r10, r11, r14, r20,  ec4cccb
-                          fe0fdf6: ``make release``)   r24, r33, r38
+                          fe0fdf6: ``make release``)   r24, r33, r38, r42
 ======= ================= ============================ ==================== ================
 
-Run r38, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of cf54b28
+Run r42, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 8d5a780
 with an empty build folder, gave ``SIGNOFF PASS`` with the release bars for
 ``lastovo``, ``lastovo_eco``, ``lastovo_1200``, ``lastovo_spares``,
 ``lastovo_metal`` and ``lastovo_compact``, every own check passed on each
-layout, and the final DEFs of releases 1.0 to 1.4 were byte-equal to run
-r33's. That run judged release 2.0's earlier layout. ``make signoff`` of all
-six has not been run since release 2.0 was laid out again.
+layout, and the final DEFs were byte-equal to those of runs r33 (releases
+1.0 to 1.4) and r39 (2.0). Run r38, the same command at cf54b28, judged
+release 2.0's earlier layout.
 
 Before release 2.0, run r33 (``make signoff SIGNOFF_ARGS=--release`` on a
 fresh clone of 34f14a3 with an empty build folder) gave ``SIGNOFF PASS`` with the release bars for ``lastovo``,

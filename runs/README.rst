@@ -337,3 +337,11 @@ Before the clock tree, clocks are ideal, so hold is not yet meaningful.
      - 0
      - 0
      - 9,279 (57,083 cells)
+   * - `r42 <r42_signoff_six_releases_2.rst>`_
+     - make signoff of the six releases with the release bars from a clean checkout of 8d5a780: SIGNOFF PASS for 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0, every own check passes, final DEFs equal runs r33 and r39
+     - +90.8, +78.1, +39.1, +24.1, +24.1 and +106.9 (sign-off)
+     - 0
+     - +3.0, +3.0, +4.0, +4.0, +4.0 and +2.8 (sign-off)
+     - 0
+     - 0
+     - 9,082, 9,156, 9,245, 9,353, 9,353 and 9,279

@@ -67,7 +67,7 @@ Closed:
 * Release 1.3: the cause of the seed-3 miss ([r25](runs/r25_seed_three.rst)), the spares with their check, the layout at three seeds and the derated models ([r26](runs/r26_release_1_3_layout.rst)), sign-off ([r28](runs/r28_release_1_3.rst)) and the tree step as a hook ([r34](runs/r34_tree_step_hook.rst)).
 * Release 1.4: the counter clear, its netlist change on spares with its routing and proofs ([r27](runs/r27_release_1_4_eco.rst)), sign-off ([r31](runs/r31_release_1_4.rst)), the endpoints of each exception and the line mutants of each run ([r32](runs/r32_exception_ends_and_models.rst)), and `make signoff` of all five releases ([r33](runs/r33_signoff_five_releases.rst)).
 * Release 2.0: the specification's section on the derivative with its outline, pin-escape count and densities, the layout in its first floorplan at three seeds with its congestion map ([r35](runs/r35_release_2_0_layout.rst)), its views, review rows R24 and R25, its first whole sign-off run ([r36](runs/r36_release_2_0_signoff.rst)), sign-off with the release bars at cf54b28 ([r37](runs/r37_release_2_0.rst)), and `make signoff` of all six releases from one clean checkout with the DEFs of 1.0 to 1.4 unchanged ([r38](runs/r38_signoff_six_releases.rst)). Synthesis of every patched copy runs one shared rule, and the netlists of releases 1.1 to 1.4 came out byte-equal ([r36](runs/r36_release_2_0_signoff.rst)).
-* Release 2.0's corrected-bit count: its first stage is cleared by the core reset, run `core_reset` checks `CORRECTED` after 41 one-edge resets during decode and fails on release 1.4's RTL at 16 and 8 lanes, the layout at three seeds ([r39](runs/r39_release_2_0_corrected_count.rst)), the recorded figures ([r40](runs/r40_release_2_0_record.rst)) and sign-off with the release bars at a716903 ([r41](runs/r41_release_2_0.rst)).
+* Release 2.0's corrected-bit count: its first stage is cleared by the core reset, run `core_reset` checks `CORRECTED` after 41 one-edge resets during decode and fails on release 1.4's RTL at 16 and 8 lanes, the layout at three seeds ([r39](runs/r39_release_2_0_corrected_count.rst)), the recorded figures ([r40](runs/r40_release_2_0_record.rst)), sign-off with the release bars at a716903 ([r41](runs/r41_release_2_0.rst)), and `make signoff` of all six releases from one clean checkout with every final DEF unchanged ([r42](runs/r42_signoff_six_releases_2.rst)).
 
 Open:
 
@@ -76,7 +76,6 @@ Open:
 * Releases 1.1 to 1.4 keep the fault of `CORRECTED` after a core reset seen at one `clk` edge, and were not laid out again (release notes, section Known limits). Release 2.0's `REVISION` still reads 0x0000_0104, so software cannot tell the mended count from the register.
 * Release 2.0's mend clears only the first stage of the count. It relies on the loader taking no beat before edge B + 4, which the RTL holds and the bench checks. A beat at B + 3 would bring a stale sum back ([r39](runs/r39_release_2_0_corrected_count.rst)).
 * The check of `CORRECTED` after one-edge resets hits the fault at 9 of its 41 reset points at 16 lanes and 4 at 8 lanes on release 1.4's RTL. Hard-decision changes are not seen at the ports, so a change of the schedule or pipeline moves the points that hit, and on the mended RTL the check cannot show that its resets still land on them.
-* `make signoff` of all six releases has not run since release 2.0 was laid out again; run r38 judged its earlier layout.
 * The 16-bit row summary keeps one ordinal (design review, row R12), so in 64 codewords per level the decoder misses 3 and 59 at a noise deviation of 0.44 and 0.46, against 0 and 8 for full offset min-sum (`make frame-errors`).
 * Power, IR drop and the timing of macro paths are estimates, because the SRAM macros have typical-only timing views.
 * The timing models of releases 1.0 to 1.2 carry no derate on their clock to output arcs, and no chip-level run has used any release's views yet.
